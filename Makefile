@@ -1,0 +1,52 @@
+# Bagnoli-VENC build: model cases, benches, flow and sign-off
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/bagnoli_venc.toml
+JOBS ?= 8
+
+export TMPDIR := /tmp
+
+.PHONY: all cases cases-check test bench skew ci early signoff clean
+
+all: test
+
+# Test inputs and expected packets from the reference model
+cases:
+	$(PYTHON) model/generate_cases.py tests/cases
+
+# Function checks on the RTL: lock, design description and the testbench
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+# Lane skew acceptance run: random lane phases, three words of skew
+skew:
+	mkdir -p build/skew
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lane_skew_tb \
+		-Mdir build/skew/obj $(shell $(PYTHON) flow/design_files.py rtl) tb/lane_skew_tb.sv \
+		-o lane_skew_tb > build/skew/build.log 2>&1 || (tail -30 build/skew/build.log; false)
+	set -e; for seed in 1 2 3 4; do build/skew/obj/lane_skew_tb +seed=$$seed | tee build/skew/seed$$seed.log | tail -3; \
+		tail -1 build/skew/seed$$seed.log | grep -qx "BENCH PASS"; done
+
+test: bench skew
+
+include flow/flow.mk
+
+# Constraints and taps on the placed database
+early: build/flow/place.odb
+	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb --out build/signoff/early -j $(JOBS)
+
+ci: test flow-place early check-floorplan
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/bagnoli_venc -j $(JOBS)
+
+clean:
+	rm -rf build/*
+
+# Generated cases must match their generator
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	$(PYTHON) model/generate_cases.py build/cases-check
+	diff -r -q tests/cases build/cases-check

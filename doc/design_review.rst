@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who took no part in it and worked concrete cases through it. A
+second set of cases came later from another reading of the plan. Each finding
+below has its failing case, its severity, the fix now in the specification,
+and the test or run that covers it. The README lists which of these tests and
+runs exist and pass.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The line buffer was read only two words ahead of the write. A group
+       starting at an even pixel needed a word that was addressed too late and
+       entered one cycle late, 7 cycles per 6 pixels, 1.71 pixels a cycle for
+       two slices.
+     - high
+     - Read three words ahead of the write, plus one word for each
+       previous-line position right of the group; hold previous-line pixels
+       from two left of the group in a shift register.
+     - Bench run ``workload``, figure ``bench_pixels_per_cycle`` of at least
+       1.95; an assertion in ``slice_loop`` that a line-buffer read and write
+       never share an address in one cycle.
+   * - R2
+     - The transmit-buffer read took two stages while ``mac_tx_ready`` reached
+       only the output register, so two words were lost at every stall.
+     - high
+     - Output stage FIFO at the east edge, head register on the pins, ready on
+       its enables only, reads issued against a registered free count.
+     - Bench run with random and long MAC stalls, every packet compared word
+       for word.
+   * - R3
+     - With no line boundary in the store, a lane reset mid-line, a short or
+       long line, or a dropped line made every later packet straddle two
+       lines.
+     - high
+     - Per-slice half-line descriptors with word count and status; slices
+       close at the count and pad short halves; words past 1,920 pixels are
+       discarded; the store drops whole half-lines only.
+     - Bench run ``errors`` (short and long lines, the next frame clean) and
+       the reset run with ``rx_rst_n`` mid-line.
+   * - R4
+     - During ``core_rst_n`` alone, or with a full request FIFO, the ring node
+       still took requests and lost them.
+     - medium
+     - The node takes no request it cannot queue and returns it as not
+       accepted.
+     - Reset run with ring traffic during ``core_rst_n``; back-to-back
+       requests that fill the request FIFO.
+   * - R5
+     - Coding starts before a line's CRC is known, so a line with a bad CRC
+       was sent as good.
+     - medium
+     - Header and CRC status travel with the line to the talker, which marks
+       both packets and counts the line.
+     - Bench run ``errors``: packets of the bad line marked, counter
+       incremented, the next line clean.
+   * - R6
+     - ``core_rst_n`` during a packet ended the MAC frame without
+       ``mac_tx_last``.
+     - medium
+     - The integration notes require that ``core_rst_n`` also resets the
+       MAC's transmit side.
+     - Reset run during a packet: no transfer while in reset, the first
+       packet after reset complete with ``mac_tx_last``.
+   * - R7
+     - The SRAM read had half a cycle on a typical-only view, and the address
+       and mask pins' 0.04 ns transition limit failed on 172 pins.
+     - high
+     - Read port on the inverted core clock, address half a cycle from a
+       register beside the macro; the transition limit listed as a macro-pin
+       exception with its reason.
+     - Sign-off timing at the slow corner; the read paths reported in a run
+       record and marked as estimates on a typical-only view.
+   * - R8
+     - History-array gates nested under slice gates put 3.66 ns into a clock
+       path before wire, over the 3.5 ns insertion target.
+     - medium
+     - Every gate fed from the ungated tree, enables ANDed, at most one gate
+       in any clock path.
+     - Insertion-delay script at the slow corner.
+   * - R9
+     - The plan's macro pin sides were wrong: ``dout1`` is on the north face
+       only.
+     - low
+     - Pin sides taken from the LEF; transmit buffers face each other across
+       the centerline; line and rate buffers oriented so that both ports reach
+       the loop core.
+     - CI floorplan check of macro orientation; global route with no
+       overflow.
+   * - R10
+     - The loop-stage budget left out the 0.6 ns core skew.
+     - low
+     - 10.0 ns of logic per loop stage.
+     - Placed and routed setup at the slow corner with scan flops, OCV and
+       uncertainty.
+   * - R11
+     - One buffer between the MAC output flops and the pins gives about
+       0.30 ns of hold at the fast corner, against 0.55 ns needed.
+     - low
+     - Up to two delay cells on each MAC output.
+     - Sign-off output hold in ``func`` at the fast corner.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At a word a cycle, a four-entry output FIFO runs empty inside a
+       packet: a pop reaches the free count a cycle later and a read takes
+       five cycles to land, so ``mac_tx_valid`` fell for two cycles every four
+       words. A bench that compares only transferred words would not notice.
+     - high
+     - Eight-entry output FIFO (six is the least); ``mac_tx_valid`` stays high
+       from a packet's first word to its last while ready is high.
+     - Bench assertion in every run that valid never falls inside a packet
+       while ready is high.
+   * - S2
+     - The macros hold ``dout1`` only until the next rising edge of ``clk1``.
+       With the read port on the inverted clock, data captured a full cycle
+       later had already gone.
+     - high
+     - ``dout1`` is captured by a register on the inverted clock at the next
+       ``clk1`` rising edge and moved to a ``core_clk`` register half a cycle
+       later.
+     - Gate-level simulation with the kit's macro model; the half-cycle
+       ``dout1`` path in sign-off timing.
+   * - S3
+     - An asynchronously asserted reset of one side of a crossing FIFO
+       cleared its pointer while the other side was still reading, which could
+       execute a corrupt or repeated register write.
+     - high
+     - Pointers have no asynchronous reset. Each side stops at once on its own
+       reset and within a synchronizer delay on the other's, and clears its
+       pointers after 4 of its own cycles.
+     - Reset runs with each reset alone in mid-traffic and at its minimum
+       length.
+   * - S4
+     - A request taken by the ring node before a core reset was lost without
+       an answer, so the ring controller waited forever.
+     - medium
+     - The node keeps each outstanding request's command and address and
+       answers it with status 2 (lost in reset) when the core enters reset.
+     - Reset run with ring requests outstanding during ``core_rst_n``.
+
+Cases that held
+---------------
+
+The input store's bank split and read sharing, the 105-word shortfall of a
+single FIFO, three words of lane skew, Gray pointers across resets, the reset
+minimum lengths, the outline, the 3.4 mm clock distance and the static IR drop
+with met5 fed at both ends were worked through and held.
