@@ -38,7 +38,9 @@ port                       dir   clock            edge    function
 ``scan_out[15:0]``         out                    south   scan chain outputs
 =========================  ====  ===============  ======  ============================================
 
-All outputs are driven from flops. In the RTL the scan outputs are 0; the
+All outputs are driven from flops, except ``mac_tx_keep``, which is tied to
+0xF because every packet is a whole number of words. In the RTL the scan
+outputs are 0; the
 chains are stitched after placement, chain 0 to 3 on the lane clocks, chain 4
 on ``ring_clk`` and chains 5 to 15 on ``core_clk``.
 

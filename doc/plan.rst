@@ -84,9 +84,10 @@ A crossing FIFO (``gray_fifo``) is cleared in two steps, so that neither side
 ever sees the other's pointer jump while it is still moving data. A side stops
 pushing or popping as soon as it sees either reset: its own at once, the other
 through a two-flop synchronizer. Its pointers have no asynchronous reset. They
-are cleared synchronously once the side has seen a reset for 4 cycles of its
-own clock, which is later than the other side can still be moving data (at most
-3 of its cycles plus one of ours). The side stays stopped until both resets, as
+are cleared synchronously once the side has been in reset for longer than the
+other side can still be moving data, which is three of the other side's cycles
+plus one of its own: 4 cycles on the lane and ring sides, 6 core cycles against
+a lane and 12 core cycles against the ring. The side stays stopped until both resets, as
 seen in its own domain, are released. The synchronizer copies of the other
 side's pointer settle to zero within the minimum reset length.
 
@@ -498,9 +499,10 @@ register drives ``mac_tx_data``, ``mac_tx_keep``, ``mac_tx_last`` and
 ``mac_tx_valid``. ``mac_tx_ready`` drives only the enables of that stage.
 Transmit-buffer reads are issued against a registered count of free entries,
 which covers the words in flight from the macro. Eight entries keep the stream
-full: a pop takes 1 cycle to reach the count and a read 5 cycles to land (read
-address register, macro, capture on the inverted clock, data register, FIFO
-write), so six entries are the least that sustain a word every cycle.
+full. The loop from a read issue back to the next issue is seven cycles (three
+to the data register, one to store the word, one to reach the head, one for
+the registered pop and one to return the credit), so seven entries are the
+least that sustain a word every cycle and the eighth is a spare.
 ``mac_tx_valid`` stays high from a packet's first word to its last while
 ``mac_tx_ready`` is high.
 

@@ -123,9 +123,12 @@ module bagnoli_venc (
             .entry_ready(entry_ready[n])
         );
 
+        // The core side waits out three lane cycles of synchronizer delay
         gray_fifo #(
-            .WIDTH     (ENTRY_BITS),
-            .DEPTH_LOG2(4)
+            .WIDTH          (ENTRY_BITS),
+            .DEPTH_LOG2     (4),
+            .WR_CLEAR_CYCLES(4),
+            .RD_CLEAR_CYCLES(6)
         ) u_lane_buffer (
             .wr_clk       (lane_clk[n]),
             .wr_rst_n     (rx_rst_n),
@@ -412,9 +415,12 @@ module bagnoli_venc (
         .rsp_ready     (rsp_rd_ready)
     );
 
+    // The core side waits out three ring cycles of synchronizer delay
     gray_fifo #(
-        .WIDTH     (42),
-        .DEPTH_LOG2(2)
+        .WIDTH          (42),
+        .DEPTH_LOG2     (2),
+        .WR_CLEAR_CYCLES(4),
+        .RD_CLEAR_CYCLES(12)
     ) u_request_fifo (
         .wr_clk       (ring_clk),
         .wr_rst_n     (ring_rst_n),
@@ -432,8 +438,10 @@ module bagnoli_venc (
     );
 
     gray_fifo #(
-        .WIDTH     (32),
-        .DEPTH_LOG2(2)
+        .WIDTH          (32),
+        .DEPTH_LOG2     (2),
+        .WR_CLEAR_CYCLES(12),
+        .RD_CLEAR_CYCLES(4)
     ) u_response_fifo (
         .wr_clk       (core_clk),
         .wr_rst_n     (core_rst_n),
