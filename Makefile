@@ -22,11 +22,11 @@ bench:
 # Lane skew acceptance run: random lane phases, three words of skew
 skew:
 	mkdir -p build/skew
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lane_skew_tb \
-		-Mdir build/skew/obj $(shell $(PYTHON) flow/design_files.py rtl) tb/lane_skew_tb.sv \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module lane_skew_tb -Mdir build/skew/obj \
+		rtl/sync_2ff.sv rtl/reset_sync.sv rtl/gray_fifo.sv rtl/lane_rx.sv rtl/lane_aligner.sv tb/lane_skew_tb.sv \
 		-o lane_skew_tb > build/skew/build.log 2>&1 || (tail -30 build/skew/build.log; false)
-	set -e; for seed in 1 2 3 4; do build/skew/obj/lane_skew_tb +seed=$$seed | tee build/skew/seed$$seed.log | tail -3; \
-		tail -1 build/skew/seed$$seed.log | grep -qx "BENCH PASS"; done
+	set -e; for seed in 1 2 3 4; do build/skew/obj/lane_skew_tb +seed=$$seed > build/skew/seed$$seed.log; \
+		grep FIGURE build/skew/seed$$seed.log; grep -qx "BENCH PASS" build/skew/seed$$seed.log; ! grep -q "BENCH FAIL" build/skew/seed$$seed.log; done
 
 test: bench skew
 

@@ -103,7 +103,9 @@
       "+test=reset_rx +seed=17",
       "+test=reset_core +seed=19",
       "+test=reset_ring +seed=23",
-      "+test=reset_all +seed=29"
+      "+test=reset_all +seed=29",
+      "+test=skew +seed=2",
+      "+test=reset_core +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

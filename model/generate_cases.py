@@ -111,7 +111,10 @@ def errors_case():
 
 def content_case():
     registers = register_writes(0, 0x3E, 0, 3, 0xFFFFFFFFFFFFF000)
-    frame = picture.content_frame(4, 11)
+    # Seed 162 gives, in both slices and for each of the four units, ICH groups
+    # that meet the substream guard with only a few bits of headroom, which
+    # tests the guard's ICH unit sizes.
+    frame = picture.content_frame(4, 162)
     events = frame_events(frame, 0, 0x0000000000000ABC)
     return registers, events
 

@@ -117,7 +117,14 @@ module substream_mux (
         end else if (selected_valid) begin
             if (head_last[selected]) begin
                 position[selected] <= '0;
-                chunk_lengths[6 * selected +: 6] <= position[selected] + 6'd1;
+
+                // Constant part-selects only. Yosys writes a variable-base part-select
+                // store as a negative-base read, which Verilator evaluates wrongly.
+                for (int s = 0; s < 4; s++) begin
+                    if (selected == 2'(s)) begin
+                        chunk_lengths[6 * s +: 6] <= position[s] + 6'd1;
+                    end
+                end
             end else begin
                 position[selected] <= position[selected] + 6'd1;
             end

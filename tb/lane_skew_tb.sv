@@ -224,8 +224,8 @@ module lane_skew_tb;
                 length = burst_length[b];
                 while (cycle < burst_start[b] + lane_skew[n] - 1)
                     idle(1'b0);
-                idle(1'b1);
                 burst_number = b;
+                idle(1'b1);
                 lane_bytes = (length + 3 - n) / 4;
                 words = (lane_bytes + 1) / 2;
                 for (int k = 0; k < words; k++) begin
