@@ -91,6 +91,12 @@ a lane and 12 core cycles against the ring. The side stays stopped until both re
 seen in its own domain, are released. The synchronizer copies of the other
 side's pointer settle to zero within the minimum reset length.
 
+The read side reads its flop storage only into an output register, from which
+the FIFO's valid and data come. The crossing paths are therefore the storage
+words into that register, the Gray pointer bits into their first synchronizer
+flops, and the resets into their synchronizers. The output register is emptied
+while its side is in reset.
+
 What a reset of one domain alone does:
 
 - ``rx_rst_n`` alone: the lanes and the core sides of the four elastic buffers
@@ -152,10 +158,12 @@ The latency from the last lane's word at the pins to the aligned word at the
 aligner's output register is at most 8 core cycles. Its parts, with the lane
 word registered at the pin: one lane cycle (1.56 core cycles) to write the
 buffer entry and its Gray pointer, at most 3 core cycles through the pointer's
-synchronizer (with up to one cycle of phase), one cycle to pop and one to
-register the word, about 6.6 cycles in all. The 16 entries cover three words of
-skew, the 3 to 4 lane words that are in flight during synchronization, and the
-rate difference (the core reads 78 million words a second against 50 million
+synchronizer (with up to one cycle of phase), one cycle to load the word into
+the buffer's output register, and one for the aligner to pop it and register
+the aligned word, at most 6.6 cycles in all. The lane skew run measures 5.56
+at worst. The 16 entries and the output register cover three words of skew,
+the 3 to 4 lane words that are in flight during synchronization, and the rate
+difference (the core reads 78 million words a second against 50 million
 written).
 
 Packet check

@@ -1,9 +1,11 @@
 // Dual-clock FIFO with flop storage and pointers kept only in Gray code, so
 // that a push or pop cut off by an asynchronous reset changes one bit at most.
-// Either port reset stops both sides, its own side at once and the other side
-// through a synchronizer. Each side clears its pointer synchronously once it
-// has been in reset long enough that the other side has stopped moving data:
-// the synchronizer delay of the other clock plus one of ours.
+// The read side copies the word under its pointer into an output register, so
+// storage is read across the clock boundary only into that register. Either
+// port reset stops both sides, its own side at once and the other through a
+// synchronizer. Each side clears its pointer once the other side has stopped
+// moving data, which takes the other clock's synchronizer delay plus one of
+// our cycles.
 module gray_fifo #(
     parameter int WIDTH           = 8,
     parameter int DEPTH_LOG2      = 4,
@@ -162,20 +164,41 @@ module gray_fifo #(
     // Read side
     logic [POINTER_BITS-1:0] rd_pointer;
     logic                    empty;
-    logic                    pop;
+    logic                    head_valid;
+    logic                    head_free;
+    logic                    load;
 
     assign rd_pointer = to_binary(rd_pointer_gray);
     assign empty = rd_pointer_gray == wr_gray_at_rd;
-    assign rd_valid = !empty && !rd_side_reset;
-    assign pop = rd_valid && rd_ready;
-    assign rd_data = storage[rd_pointer[DEPTH_LOG2-1:0]];
+    assign head_free = !head_valid || rd_ready;
+    assign load = head_free && !empty && !rd_side_reset;
 
     always_ff @(posedge rd_clk) begin
         if (rd_clear) begin
             rd_pointer_gray <= '0;
         end else begin
-            rd_pointer_gray <= to_gray(rd_pointer + POINTER_BITS'(pop));
+            rd_pointer_gray <= to_gray(rd_pointer + POINTER_BITS'(load));
         end
     end
+
+    // Output register
+    always_ff @(posedge rd_clk) begin
+        if (rd_side_reset) begin
+            head_valid <= 1'b0;
+        end else if (head_free) begin
+            head_valid <= !empty;
+        end
+    end
+
+    // This is the only read of storage from the read clock. The word under the
+    // pointer is stable, since the write pointer that shows it was synchronized
+    // after the word was written.
+    always_ff @(posedge rd_clk) begin
+        if (load) begin
+            rd_data <= storage[rd_pointer[DEPTH_LOG2-1:0]];
+        end
+    end
+
+    assign rd_valid = head_valid && !rd_side_reset;
 
 endmodule

@@ -32,6 +32,39 @@ sdc = ["flow/sdc/func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
 
+# Port drivers and loads, as the SDC sets them. The MAC sits across the die.
+[[timing.port]]
+name = "mac_tx_*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = "ppi*"
+modes = ["shift"]
+input_ns = [1.0, 9.0]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["shift"]
+input_ns = [0.5, 8.3]
+output_ns = [-0.5, 8.3]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the SRAM views limit address and mask transition to 0.04 ns, which no kit cell meets; these pins are held to the SDC's 1.5 ns"
