@@ -7,6 +7,7 @@
 // the Cr samples, with Cb at pixels 0 and 2 of an even group.
 module group_quantizer (
     input  logic            clk,
+    input  logic            start,
     input  logic            load,
 
     input  logic [3:0]      qp,
@@ -23,57 +24,61 @@ module group_quantizer (
     output logic [3:0][4:0] unit_bits
 );
 
+    // Quantizer steps, taken from the group's QP as it enters L1.
+    // QP is at most 14, so level_c is at most 7.
     logic [2:0] level_y;
     logic [2:0] level_c;
 
-    // QP is at most 14, so level_c is at most 7
-    assign level_y = qp[3:1];
-    assign level_c = qp[3:1] + {2'd0, qp[0]};
+    always_ff @(posedge clk) begin
+        if (start) begin
+            level_y <= qp[3:1];
+            level_c <= qp[3:1] + {2'd0, qp[0]};
+        end
+    end
 
-    // Two's complement size of a residual from its magnitude and sign
-    function automatic logic [3:0] size_of(
+    // Size of a quantized residual as a thermometer code, in which bit v is
+    // set when the size is at least v + 1. The largest of several sizes is
+    // then the OR of their codes. A negative power of two needs no extra bit.
+    function automatic logic [8:0] size_steps(
         input logic [7:0] value,
         input logic       is_negative
     );
-        logic [3:0] length;
-        logic       lower;
-        logic       second_one;
-        logic       power_of_two;
+        logic [8:0] reach;
+        logic [6:0] second_one;
+        logic       single;
+        logic       extra;
 
-        length     = 4'd0;
-        lower      = 1'b0;
-        second_one = 1'b0;
-
-        for (int b = 0; b < 8; b++) begin
-            if (value[b]) begin
-                length = 4'(b + 1);
-            end
-
-            second_one = second_one | (value[b] & lower);
-            lower      = lower | value[b];
+        for (int v = 0; v < 8; v++) begin
+            reach[v] = |(value >> v);
         end
 
-        power_of_two = !second_one;
+        reach[8] = 1'b0;
 
-        if (value == 8'd0) begin
-            size_of = 4'd0;
-        end else if (is_negative && power_of_two) begin
-            size_of = length;
-        end else begin
-            size_of = length + 4'd1;
+        for (int v = 0; v < 7; v++) begin
+            second_one[v] = value[v] & reach[v+1];
+        end
+
+        single = !(|second_one);
+        extra  = !(is_negative && single);
+
+        size_steps[0] = reach[0];
+
+        for (int v = 1; v < 9; v++) begin
+            size_steps[v] = reach[v] | (value[v-1] & extra);
         end
     endfunction
 
-    function automatic logic [3:0] larger(
-        input logic [3:0] x,
-        input logic [3:0] y
-    );
-        larger = (x > y) ? x : y;
+    function automatic logic [3:0] size_value(input logic [8:0] steps);
+        size_value[3] = steps[7];
+        size_value[2] = steps[3] & !steps[7];
+        size_value[1] = (steps[1] & !steps[3]) | (steps[5] & !steps[7]);
+        size_value[0] = (steps[0] & !steps[1]) | (steps[2] & !steps[3]) | (steps[4] & !steps[5])
+                        | (steps[6] & !steps[7]) | steps[8];
     endfunction
 
     logic [5:0][8:0] residual_value;
     logic [5:0][7:0] recon_value;
-    logic [5:0][3:0] sample_size;
+    logic [5:0][8:0] sample_steps;
 
     for (genvar s = 0; s < 6; s++) begin : g_sample
         logic [2:0]  level;
@@ -90,7 +95,7 @@ module group_quantizer (
                                        : {3'd0, prediction[s]} + {2'd0, step};
 
         assign residual_value[s] = negative[s] ? 9'd0 - {1'b0, quotient} : {1'b0, quotient};
-        assign sample_size[s]    = size_of(quotient, negative[s]);
+        assign sample_steps[s]   = size_steps(quotient, negative[s]);
 
         always_comb begin
             if (sum[10]) begin
@@ -104,24 +109,32 @@ module group_quantizer (
     end
 
     // Units
+    logic [3:0][8:0] unit_steps;
+    logic [8:0]      chroma_pair;
+    logic [8:0]      chroma_single;
     logic [3:0][3:0] unit_size;
     logic [3:0][3:0] unit_coded;
     logic [3:0][4:0] unit_length;
-    logic [3:0]      chroma_pair;
-    logic [3:0]      chroma_single;
 
-    assign chroma_pair   = larger(sample_size[3], sample_size[5]);
-    assign chroma_single = sample_size[4];
+    assign chroma_pair   = sample_steps[3] | sample_steps[5];
+    assign chroma_single = sample_steps[4];
 
-    assign unit_size[0] = sample_size[0];
-    assign unit_size[1] = larger(sample_size[1], sample_size[2]);
-    assign unit_size[2] = odd ? chroma_single : chroma_pair;
-    assign unit_size[3] = odd ? chroma_pair : chroma_single;
+    assign unit_steps[0] = sample_steps[0];
+    assign unit_steps[1] = sample_steps[1] | sample_steps[2];
+    assign unit_steps[2] = odd ? chroma_single : chroma_pair;
+    assign unit_steps[3] = odd ? chroma_pair : chroma_single;
 
-    // Prefix of cs - ps ones and a zero, then the residuals in cs bits
+    // Prefix of cs - ps ones and a zero, then the residuals in cs bits. With
+    // cs = max(rs, ps) this is count * ps + overhead while the prediction
+    // holds, and (count + 1) * rs - ps + overhead once the residuals outgrow
+    // it. Both forms but the rs term are ready before the residuals.
     for (genvar k = 0; k < 4; k++) begin : g_unit
         logic [4:0] count;
         logic [4:0] overhead;
+        logic [8:0] prediction_steps;
+        logic       outgrown;
+        logic [4:0] kept_length;
+        logic [4:0] grown_length;
 
         if (k == 0) begin : g_first
             assign count    = 5'd1;
@@ -134,9 +147,17 @@ module group_quantizer (
             assign overhead = 5'd1;
         end
 
-        assign unit_coded[k]  = larger(unit_size[k], size_prediction[k]);
-        assign unit_length[k] = {1'b0, unit_coded[k]} - {1'b0, size_prediction[k]} + overhead
-                                + count * {1'b0, unit_coded[k]};
+        for (genvar v = 0; v < 9; v++) begin : g_step
+            assign prediction_steps[v] = (size_prediction[k] > 4'(v));
+        end
+
+        assign unit_size[k]  = size_value(unit_steps[k]);
+        assign unit_coded[k] = size_value(unit_steps[k] | prediction_steps);
+        assign outgrown      = |(unit_steps[k] & ~prediction_steps);
+
+        assign kept_length    = count * {1'b0, size_prediction[k]} + overhead;
+        assign grown_length   = (count + 5'd1) * {1'b0, unit_size[k]} + overhead - {1'b0, size_prediction[k]};
+        assign unit_length[k] = outgrown ? grown_length : kept_length;
     end
 
     always_ff @(posedge clk) begin

@@ -16,7 +16,7 @@ module history_match (
     input  logic             push,
     input  logic             clear,
     input  logic [2:0][15:0] pixels,
-    input  logic [2:0]       level,
+    input  logic [6:0]       threshold,
     input  logic [2:0][15:0] recon,
 
     output logic [2:0][4:0]  index,
@@ -67,27 +67,24 @@ module history_match (
         assign valid[j] = (6'(j) < 6'd3 * {2'd0, fill});
     end
 
-    // Sample range of a pixel: its value plus and minus the threshold
-    function automatic logic [31:0] range_of(
+    // Sample range of a pixel: its value plus and minus the threshold, each
+    // with a ninth bit that marks a bound beyond 0 or 255. The compares below
+    // take that bit as an open bound, which keeps a clamp out of their path.
+    function automatic logic [35:0] range_of(
         input logic [15:0] pixel,
-        input logic [2:0]  step
+        input logic [6:0]  step
     );
-        logic [8:0] threshold;
         logic [8:0] y_low;
         logic [8:0] y_high;
         logic [8:0] c_low;
         logic [8:0] c_high;
 
-        threshold = (step == 3'd0) ? 9'd0 : 9'd1 << (step - 3'd1);
-        y_low     = {1'b0, pixel[15:8]} - threshold;
-        y_high    = {1'b0, pixel[15:8]} + threshold;
-        c_low     = {1'b0, pixel[7:0]} - threshold;
-        c_high    = {1'b0, pixel[7:0]} + threshold;
+        y_low  = {1'b0, pixel[15:8]} - {2'd0, step};
+        y_high = {1'b0, pixel[15:8]} + {2'd0, step};
+        c_low  = {1'b0, pixel[7:0]} - {2'd0, step};
+        c_high = {1'b0, pixel[7:0]} + {2'd0, step};
 
-        range_of = {y_high[8] ? 8'd255 : y_high[7:0],
-                    y_low[8] ? 8'd0 : y_low[7:0],
-                    c_high[8] ? 8'd255 : c_high[7:0],
-                    c_low[8] ? 8'd0 : c_low[7:0]};
+        range_of = {y_high, y_low, c_high, c_low};
     endfunction
 
     // a >= b, written out so that the 64 compares map to small logic
@@ -109,14 +106,15 @@ module history_match (
     // Compare banks
     // Bank A takes pixel 0 in L1 and pixel 1 in L2 against every entry. Bank B
     // takes pixel 2 against entries 0 to 15 in L1 and 16 to 31 in L2. Both end
-    // in registers, so L3 only selects the entries.
+    // in registers, so L3 only selects the entries. Pixels 1 and 2 are held
+    // from L1, and each bank forms the range of the pixel it takes.
     localparam int HALF = ENTRIES / 2;
 
     logic                  later;
-    logic [31:0]           range_second;
-    logic [31:0]           range_last;
-    logic [31:0]           range_a;
-    logic [31:0]           range_b;
+    logic [15:0]           pixel_second;
+    logic [15:0]           pixel_last;
+    logic [35:0]           range_a;
+    logic [35:0]           range_b;
     logic [HALF-1:0][15:0] entries_b;
     logic [HALF-1:0]       valid_b;
 
@@ -132,24 +130,24 @@ module history_match (
 
     always_ff @(posedge gclk) begin
         if (start) begin
-            range_second <= range_of(pixels[1], level);
-            range_last   <= range_b;
+            pixel_second <= pixels[1];
+            pixel_last   <= pixels[2];
         end
     end
 
-    assign range_a   = later ? range_second : range_of(pixels[0], level);
-    assign range_b   = later ? range_last : range_of(pixels[2], level);
+    assign range_a   = range_of(later ? pixel_second : pixels[0], threshold);
+    assign range_b   = range_of(later ? pixel_last : pixels[2], threshold);
     assign entries_b = later ? history[ENTRIES-1:HALF] : history[HALF-1:0];
     assign valid_b   = later ? valid[ENTRIES-1:HALF] : valid[HALF-1:0];
 
     function automatic logic in_range(
         input logic [15:0] pixel,
-        input logic [31:0] range
+        input logic [35:0] range
     );
-        in_range = at_least(pixel[15:8], range[23:16])
-                   && at_least(range[31:24], pixel[15:8])
-                   && at_least(pixel[7:0], range[7:0])
-                   && at_least(range[15:8], pixel[7:0]);
+        in_range = (range[26] || at_least(pixel[15:8], range[25:18]))
+                   && (range[35] || at_least(range[34:27], pixel[15:8]))
+                   && (range[8] || at_least(pixel[7:0], range[7:0]))
+                   && (range[17] || at_least(range[16:9], pixel[7:0]));
     endfunction
 
     logic [ENTRIES-1:0] match_a;
@@ -163,17 +161,22 @@ module history_match (
         assign match_b[j] = valid_b[j] && in_range(entries_b[j], range_b);
     end
 
-    logic [2:0][ENTRIES-1:0] match;
+    // Pixel 0's matches wait in the shared register through L2, where they are
+    // selected, and pixel 1's replace them for L3.
+    logic [ENTRIES-1:0] match_shared;
+    logic [ENTRIES-1:0] match_last;
 
     always_ff @(posedge gclk) begin
+        if (start || second) begin
+            match_shared <= match_a;
+        end
+
         if (start) begin
-            match[0]           <= match_a;
-            match[2][HALF-1:0] <= match_b;
+            match_last[HALF-1:0] <= match_b;
         end
 
         if (second) begin
-            match[1]                 <= match_a;
-            match[2][ENTRIES-1:HALF] <= match_b;
+            match_last[ENTRIES-1:HALF] <= match_b;
         end
     end
 
@@ -189,25 +192,33 @@ module history_match (
         end
     endfunction
 
-    logic        found_first;
-    logic [4:0]  index_first;
-    logic [15:0] entry_first;
-    logic [4:0]  shared_index;
-    logic [4:0]  index_last;
+    logic               found_shared;
+    logic               found_last;
+    logic [4:0]         shared_index;
+    logic [4:0]         index_last;
+    logic [15:0]        shared_entry;
+    logic [15:0]        entry_last;
+    logic               found_first;
+    logic [4:0]         index_first;
+    logic [15:0]        entry_first;
 
-    assign shared_index = lowest(second ? match[0] : match[1]);
-    assign index_last   = lowest(match[2]);
+    assign found_shared = |match_shared;
+    assign found_last   = |match_last;
+    assign shared_index = lowest(match_shared);
+    assign index_last   = lowest(match_last);
+    assign shared_entry = history[shared_index];
+    assign entry_last   = history[index_last];
 
     always_ff @(posedge gclk) begin
         if (second) begin
-            found_first <= |match[0];
+            found_first <= found_shared;
             index_first <= shared_index;
-            entry_first <= history[shared_index];
+            entry_first <= shared_entry;
         end
     end
 
     assign index     = {index_last, shared_index, index_first};
-    assign entry     = {history[index_last], history[shared_index], entry_first};
-    assign all_match = found_first && (|match[1]) && (|match[2]);
+    assign entry     = {entry_last, shared_entry, entry_first};
+    assign all_match = found_first && found_shared && found_last;
 
 endmodule

@@ -22,21 +22,30 @@ module mode_select (
     logic [3:0] p_fits;
     logic [3:0] ich_fits;
     logic       ich_candidate;
+    logic       ich_chosen;
+    logic       p_chosen;
 
     assign p_bits = 7'(unit_bits[0]) + 7'(unit_bits[1]) + 7'(unit_bits[2]) + 7'(unit_bits[3]);
 
+    // The headroom is a register, so its upper bits settle the fit before
+    // the unit's bits arrive, and only a 5-bit compare remains.
     for (genvar k = 0; k < 4; k++) begin : g_unit
-        assign p_fits[k]   = ({6'd0, unit_bits[k]} <= headroom[k]);
-        assign ich_fits[k] = ({6'd0, ICH_UNIT_BITS[5*k +: 5]} <= headroom[k]);
+        logic headroom_wide;
+
+        assign headroom_wide = (headroom[k][10:5] != 6'd0);
+        assign p_fits[k]     = headroom_wide || (unit_bits[k] <= headroom[k][4:0]);
+        assign ich_fits[k]   = headroom_wide || (ICH_UNIT_BITS[5*k +: 5] <= headroom[k][4:0]);
     end
 
     assign ich_candidate = all_match && (p_bits >= 7'd18);
+    assign ich_chosen    = ich_candidate && &ich_fits;
+    assign p_chosen      = !ich_candidate && &p_fits;
 
     always_comb begin
-        if (ich_candidate && &ich_fits) begin
+        if (ich_chosen) begin
             mode      = MODE_ICH;
             mode_bits = 7'd18;
-        end else if (!ich_candidate && &p_fits) begin
+        end else if (p_chosen) begin
             mode      = MODE_P;
             mode_bits = p_bits;
         end else begin

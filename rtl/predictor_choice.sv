@@ -1,9 +1,9 @@
 // Predictor choice, made beside the loop from the group two places back.
-// In the cycle after a commit the sums of absolute differences between the
-// group's reconstruction and its modified-median and three block predictions
-// are registered, and in the next cycle the smallest decides the choice for
-// the group after the next one. The first two groups of a half-line use the
-// modified median.
+// In the cycle after a commit the differences between the group's
+// reconstruction and its modified-median and three block predictions are
+// compressed into a sum and a carry word for each predictor. In the next cycle
+// these are added and the smallest sum decides the choice for the group after
+// the next one. The first two groups of a half-line use the modified median.
 module predictor_choice (
     input  logic             clk,
     input  logic             rst_n,
@@ -27,25 +27,10 @@ module predictor_choice (
     localparam logic [1:0] CHOICE_ABOVE  = 2'd2;
     localparam logic [1:0] CHOICE_RIGHT  = 2'd3;
 
-    // The sums have a whole cycle beside the loop, so they are built from
-    // ripple adders, which take half the cells of the flow's fast adders.
-    function automatic logic [10:0] ripple_sum(
-        input logic [10:0] x,
-        input logic [10:0] y,
-        input logic        carry_in
-    );
-        logic carry;
-
-        carry = carry_in;
-
-        for (int i = 0; i < 11; i++) begin
-            ripple_sum[i] = x[i] ^ y[i] ^ carry;
-            carry         = (x[i] & y[i]) | ((x[i] | y[i]) & carry);
-        end
-    endfunction
-
     // x - y as a sign and the difference's ones' complement when negative,
-    // so that |x - y| is the value plus the sign
+    // so that |x - y| is the value plus the sign. The differences have time
+    // to spare, so they are ripple subtractors, which take half the cells of
+    // the flow's fast adders.
     function automatic logic [8:0] difference(
         input logic [7:0] x,
         input logic [7:0] y
@@ -110,35 +95,51 @@ module predictor_choice (
         assign right_error[3+i]  = difference(recon[i][7:0], right_c);
     end
 
-    // Sum of six absolute differences, the signs entering as carries
-    function automatic logic [10:0] sum_of(input logic [5:0][8:0] error);
-        logic [10:0] pair_one;
-        logic [10:0] pair_two;
-        logic [10:0] pair_three;
-        logic [10:0] total;
+    // Six absolute differences as a sum word and a carry word. Four levels of
+    // full adders take the six values, and the signs enter where a carry word
+    // leaves bit 0 free.
+    function automatic logic [21:0] compress(
+        input logic [10:0] x,
+        input logic [10:0] y,
+        input logic [10:0] z,
+        input logic        carry_in
+    );
+        logic [10:0] sum;
+        logic [10:0] carry;
 
-        pair_one   = ripple_sum({3'd0, error[0][7:0]}, {3'd0, error[1][7:0]}, error[0][8]);
-        pair_two   = ripple_sum({3'd0, error[2][7:0]}, {3'd0, error[3][7:0]}, error[1][8]);
-        pair_three = ripple_sum({3'd0, error[4][7:0]}, {3'd0, error[5][7:0]}, error[2][8]);
-        total      = ripple_sum(pair_one, pair_two, error[3][8]);
-        total      = ripple_sum(total, pair_three, error[4][8]);
-        sum_of     = ripple_sum(total, 11'd0, error[5][8]);
+        sum   = x ^ y ^ z;
+        carry = ((x & y) | (x & z) | (y & z)) << 1;
+
+        compress = {sum, carry | {10'd0, carry_in}};
     endfunction
 
-    // Sums, registered in the cycle after the commit
-    logic [10:0] median_sum;
-    logic [10:0] left_sum;
-    logic [10:0] above_sum;
-    logic [10:0] right_sum;
+    function automatic logic [21:0] sum_of(input logic [5:0][8:0] error);
+        logic [21:0] first_half;
+        logic [21:0] second_half;
+        logic [21:0] third;
+        logic [21:0] fourth;
+
+        first_half  = compress({3'd0, error[0][7:0]}, {3'd0, error[1][7:0]}, {3'd0, error[2][7:0]}, error[0][8]);
+        second_half = compress({3'd0, error[3][7:0]}, {3'd0, error[4][7:0]}, {3'd0, error[5][7:0]}, error[1][8]);
+        third       = compress(first_half[21:11], first_half[10:0], second_half[21:11], error[2][8]);
+        fourth      = compress(third[21:11], third[10:0], second_half[10:0], error[3][8]);
+        sum_of      = compress(fourth[21:11], fourth[10:0], {10'd0, error[4][8]}, error[5][8]);
+    endfunction
+
+    // Sum and carry words, registered in the cycle after the commit
+    logic [21:0] median_words;
+    logic [21:0] left_words;
+    logic [21:0] above_words;
+    logic [21:0] right_words;
     logic        sums_valid;
     logic        sums_discard;
 
     always_ff @(posedge clk) begin
         if (recon_new) begin
-            median_sum <= sum_of(median_error);
-            left_sum   <= sum_of(left_error);
-            above_sum  <= sum_of(above_error);
-            right_sum  <= sum_of(right_error);
+            median_words <= sum_of(median_error);
+            left_words   <= sum_of(left_error);
+            above_words  <= sum_of(above_error);
+            right_words  <= sum_of(right_error);
         end
     end
 
@@ -152,22 +153,44 @@ module predictor_choice (
         end
     end
 
-    // Smallest block sum, first of left, above and right on a tie
-    logic [10:0] block_sum;
+    // Word pairs added with a ripple carry, which fits beside the compares
+    function automatic logic [10:0] ripple_sum(input logic [21:0] words);
+        logic carry;
+
+        carry = 1'b0;
+
+        for (int i = 0; i < 11; i++) begin
+            ripple_sum[i] = words[11+i] ^ words[i] ^ carry;
+            carry         = (words[11+i] & words[i]) | ((words[11+i] | words[i]) & carry);
+        end
+    endfunction
+
+    // Sums, and the smallest block sum, first of left, above and right on a tie.
+    // The smallest block sum is at least the median's exactly when every block
+    // sum is, so those three compares run beside the others.
+    logic [10:0] median_sum;
+    logic [10:0] left_sum;
+    logic [10:0] above_sum;
+    logic [10:0] right_sum;
     logic [1:0]  block_choice;
+    logic        median_kept;
+
+    assign median_sum = ripple_sum(median_words);
+    assign left_sum   = ripple_sum(left_words);
+    assign above_sum  = ripple_sum(above_words);
+    assign right_sum  = ripple_sum(right_words);
 
     always_comb begin
         if (left_sum <= above_sum && left_sum <= right_sum) begin
-            block_sum    = left_sum;
             block_choice = CHOICE_LEFT;
         end else if (above_sum <= right_sum) begin
-            block_sum    = above_sum;
             block_choice = CHOICE_ABOVE;
         end else begin
-            block_sum    = right_sum;
             block_choice = CHOICE_RIGHT;
         end
     end
+
+    assign median_kept = (left_sum >= median_sum) && (above_sum >= median_sum) && (right_sum >= median_sum);
 
     // Choice for the group after the next, moved up at each commit
     logic [1:0] choice_after;
@@ -178,7 +201,7 @@ module predictor_choice (
             choice_after <= CHOICE_MEDIAN;
         end else begin
             if (sums_valid) begin
-                if (sums_discard || block_sum >= median_sum) begin
+                if (sums_discard || median_kept) begin
                     choice_after <= CHOICE_MEDIAN;
                 end else begin
                     choice_after <= block_choice;

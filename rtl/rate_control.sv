@@ -1,9 +1,10 @@
 // Rate control state of a slice: QP, buffer model, size predictions and the
 // headroom left in each substream below its limit of 1920 - 2r bits.
 // The buffer model and the headroom are kept one group behind, as their values
-// before the last committed group together with that group's bits, so that no
-// adder follows the mode choice. In L2 the QP thresholds are turned into bit
-// counts, and L3 only compares the group's bits with them.
+// before the last committed group together with that group's bits, and both
+// are brought up to date in L1. In L2 the QP thresholds become bit counts and
+// the next QP of an ICH or skip group is settled, so that L3 only compares the
+// P-mode bits with the thresholds and selects by mode.
 module rate_control (
     input  logic             clk,
     input  logic             rst_n,
@@ -23,7 +24,7 @@ module rate_control (
     input  logic [3:0][3:0]  residual_size,
 
     output logic [3:0]       qp_now,
-    output logic [3:0]       qp_group,
+    output logic [6:0]       threshold,
     output logic [3:0][3:0]  size_prediction,
     output logic [3:0][10:0] headroom
 );
@@ -40,6 +41,7 @@ module rate_control (
     localparam logic [19:0] SKIP_UNIT_BITS = {5'd1, 5'd1, 5'd1, 5'd2};
 
     logic [3:0]  qp;
+    logic [3:0]  qp_group;
     logic [15:0] buffer_level;
     logic [6:0]  last_bits;
     logic [15:0] level_now;
@@ -53,7 +55,7 @@ module rate_control (
         end
     end
 
-    // L2: bits that reach each QP threshold
+    // L1: bits that reach each QP threshold
     // D after the group is level_now + B - 24, so D >= 256 when
     // B >= 280 - level_now. The bound is saturated to 0 .. 128, since B is at
     // most 95.
@@ -74,101 +76,133 @@ module rate_control (
     assign level_now = buffer_level + {9'd0, last_bits} - {9'd0, GROUP_BITS};
 
     always_ff @(posedge clk) begin
-        if (select) begin
+        if (start) begin
             bound_up_two <= bits_bound(16'd280 - level_now);
             bound_up_one <= bits_bound(16'd120 - level_now);
             bound_down   <= bits_bound(16'hffb8 - level_now);
         end
     end
 
+    // L1: headroom in the unit order of this group
+    // Unit k of group g goes to substream (k + g + (g div 4)) mod 4, so the
+    // order turns by one unit after most groups and by two after every fourth.
+    // The register is brought up to date in place when the next group enters.
+    logic [3:0][4:0]  last_unit_bits;
+    logic             last_turn_two;
+    logic [3:0][10:0] headroom_after;
+    logic [3:0][10:0] headroom_turned;
+
+    for (genvar k = 0; k < 4; k++) begin : g_headroom
+        assign headroom_after[k]  = headroom[k] + 11'd2 - {6'd0, last_unit_bits[k]};
+        assign headroom_turned[k] = last_turn_two ? headroom_after[(k+2)%4] : headroom_after[(k+1)%4];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            headroom <= {4{HEADROOM_START}};
+        end else if (commit && last) begin
+            headroom <= {4{HEADROOM_START}};
+        end else if (start) begin
+            headroom <= headroom_turned;
+        end
+    end
+
+    // QP step, held within 0 .. 14
+    function automatic logic [3:0] stepped(
+        input logic [3:0] now,
+        input logic       up_two,
+        input logic       up_one,
+        input logic       down
+    );
+        logic [4:0] raised_two;
+        logic [4:0] raised_one;
+
+        raised_two = {1'b0, now} + 5'd2;
+        raised_one = {1'b0, now} + 5'd1;
+
+        if (up_two) begin
+            stepped = (raised_two > 5'd14) ? 4'd14 : raised_two[3:0];
+        end else if (up_one) begin
+            stepped = (raised_one > 5'd14) ? 4'd14 : raised_one[3:0];
+        end else if (down && now != 4'd0) begin
+            stepped = now - 4'd1;
+        end else begin
+            stepped = now;
+        end
+    endfunction
+
+    // L2: next QP of an ICH or skip group
+    logic [3:0] qp_ich;
+    logic [3:0] qp_skip;
+
+    always_ff @(posedge clk) begin
+        if (select) begin
+            qp_ich  <= stepped(qp_group, bound_up_two <= 8'd18, bound_up_one <= 8'd18, bound_down > 8'd18);
+            qp_skip <= stepped(qp_group, bound_up_two <= 8'd5, bound_up_one <= 8'd5, bound_down > 8'd5);
+        end
+    end
+
     // L3: next QP
-    // The three modes' threshold tests are combined with AND-OR rather than a
-    // multiplexer, so that synthesis keeps them ahead of the mode choice.
     logic       is_p;
     logic       is_ich;
     logic       is_skip;
     logic       up_two;
     logic       up_one;
     logic       down;
-    logic [4:0] raised_two;
-    logic [4:0] raised_one;
+    logic [3:0] qp_p;
     logic [3:0] qp_next;
 
     assign is_p    = (mode == MODE_P);
     assign is_ich  = (mode == MODE_ICH);
     assign is_skip = !is_p && !is_ich;
 
-    assign up_two = (is_p && {1'b0, p_bits} >= bound_up_two)
-                    || (is_ich && 8'd18 >= bound_up_two)
-                    || (is_skip && 8'd5 >= bound_up_two);
-    assign up_one = (is_p && {1'b0, p_bits} >= bound_up_one)
-                    || (is_ich && 8'd18 >= bound_up_one)
-                    || (is_skip && 8'd5 >= bound_up_one);
-    assign down   = (is_p && {1'b0, p_bits} < bound_down)
-                    || (is_ich && 8'd18 < bound_down)
-                    || (is_skip && 8'd5 < bound_down);
+    assign up_two = ({1'b0, p_bits} >= bound_up_two);
+    assign up_one = ({1'b0, p_bits} >= bound_up_one);
+    assign down   = ({1'b0, p_bits} < bound_down);
 
-    assign raised_two = {1'b0, qp_group} + 5'd2;
-    assign raised_one = {1'b0, qp_group} + 5'd1;
+    assign qp_p = stepped(qp_group, up_two, up_one, down);
 
-    always_comb begin
-        if (up_two) begin
-            qp_next = (raised_two > 5'd14) ? 4'd14 : raised_two[3:0];
-        end else if (up_one) begin
-            qp_next = (raised_one > 5'd14) ? 4'd14 : raised_one[3:0];
-        end else if (down && qp_group != 4'd0) begin
-            qp_next = qp_group - 4'd1;
-        end else begin
-            qp_next = qp_group;
-        end
-    end
+    assign qp_next = ({4{is_p}} & qp_p) | ({4{is_ich}} & qp_ich) | ({4{is_skip}} & qp_skip);
 
-    // Headroom in the unit order of the next group
-    // Unit k of group g goes to substream (k + g + (g div 4)) mod 4, so the
-    // order turns by one unit after most groups and by two after every fourth.
-    logic [3:0][10:0] headroom_base;
-    logic [3:0][4:0]  last_unit_bits;
-    logic             last_turn_two;
-    logic [3:0][10:0] headroom_after;
-    logic [3:0][4:0]  mode_unit_bits;
+    // L3: unit bits of the chosen mode
+    logic [3:0][4:0] mode_unit_bits;
 
-    for (genvar k = 0; k < 4; k++) begin : g_headroom
-        assign headroom_after[k] = headroom_base[k] + 11'd2 - {6'd0, last_unit_bits[k]};
-        assign headroom[k]       = last_turn_two ? headroom_after[(k+2)%4] : headroom_after[(k+1)%4];
-    end
+    assign mode_unit_bits = ({20{is_p}} & unit_bits) | ({20{is_ich}} & ICH_UNIT_BITS)
+                            | ({20{is_skip}} & SKIP_UNIT_BITS);
 
-    always_comb begin
-        case (mode)
-            MODE_P:   mode_unit_bits = unit_bits;
-            MODE_ICH: mode_unit_bits = ICH_UNIT_BITS;
-            default:  mode_unit_bits = SKIP_UNIT_BITS;
-        endcase
-    end
+    // History match threshold 2^(QP div 2) div 2, kept beside QP so that L1
+    // starts from a register
+    function automatic logic [6:0] threshold_of(input logic [2:0] level);
+        threshold_of = (level == 3'd0) ? 7'd0 : 7'd1 << (level - 3'd1);
+    endfunction
+
+    logic [3:0] qp_committed;
+
+    assign qp_committed = last ? qp_init : qp_next;
 
     // Commit, and the start values for the next half-line
     // Until group 0 enters, QP follows the configured start value.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             qp              <= 4'd4;
+            threshold       <= 7'd2;
             buffer_level    <= '0;
             last_bits       <= GROUP_BITS;
             size_prediction <= '0;
-            headroom_base   <= {4{HEADROOM_START}};
             last_unit_bits  <= '0;
             last_turn_two   <= 1'b0;
         end else if (commit) begin
-            qp <= last ? qp_init : qp_next;
+            qp        <= qp_committed;
+            threshold <= threshold_of(qp_committed[3:1]);
 
             if (last) begin
                 buffer_level    <= '0;
                 last_bits       <= GROUP_BITS;
                 size_prediction <= '0;
-                headroom_base   <= {4{HEADROOM_START}};
                 last_unit_bits  <= '0;
             end else begin
                 buffer_level   <= level_now;
                 last_bits      <= mode_bits;
-                headroom_base  <= headroom;
                 last_unit_bits <= mode_unit_bits;
                 last_turn_two  <= turn_two;
 
@@ -177,7 +211,8 @@ module rate_control (
                 end
             end
         end else if (waiting) begin
-            qp <= qp_init;
+            qp        <= qp_init;
+            threshold <= threshold_of(qp_init[3:1]);
         end
     end
 

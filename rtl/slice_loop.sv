@@ -113,21 +113,26 @@ module slice_loop (
     end
 
     // Group position in the half-line
+    // The first-group flag is kept inverted, so that it comes from a flop
+    // that resets to 0, whose output is faster into the L1 prediction.
     logic [8:0] group_index;
+    logic       group_inside;
     logic       group_first;
     logic       group_last;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            group_index <= '0;
-            group_first <= 1'b1;
-            group_last  <= 1'b0;
+            group_index  <= '0;
+            group_inside <= 1'b0;
+            group_last   <= 1'b0;
         end else if (commit) begin
-            group_index <= group_last ? '0 : group_index + 9'd1;
-            group_first <= group_last;
-            group_last  <= (group_index == LAST_GROUP - 9'd1);
+            group_index  <= group_last ? '0 : group_index + 9'd1;
+            group_inside <= !group_last;
+            group_last   <= (group_index == LAST_GROUP - 9'd1);
         end
     end
+
+    assign group_first = !group_inside;
 
     // Flags of the group in the loop, held until the choice has used them
     logic stage_first;
@@ -178,7 +183,7 @@ module slice_loop (
 
     // L1
     logic [3:0]       qp_now;
-    logic [3:0]       qp_group;
+    logic [6:0]       threshold;
     logic [1:0]       choice;
     logic [5:0][7:0]  prediction;
     logic [5:0][7:0]  median;
@@ -220,7 +225,7 @@ module slice_loop (
         .push        (commit),
         .clear       (group_last),
         .pixels      (group_pixels),
-        .level       (qp_now[3:1]),
+        .threshold   (threshold),
         .recon       (recon_value),
         .index       (ich_index),
         .entry       (ich_entry),
@@ -237,8 +242,9 @@ module slice_loop (
 
     group_quantizer u_group_quantizer (
         .clk            (gclk),
+        .start          (go),
         .load           (in_l2),
-        .qp             (qp_group),
+        .qp             (qp_now),
         .odd            (group_index[0]),
         .size_prediction(size_prediction),
         .prediction     (prediction),
@@ -282,20 +288,24 @@ module slice_loop (
         .unit_bits      (unit_bits),
         .residual_size  (residual_size),
         .qp_now         (qp_now),
-        .qp_group       (qp_group),
+        .threshold      (threshold),
         .size_prediction(size_prediction),
         .headroom       (headroom)
     );
 
-    // Reconstruction by mode
+    // Reconstruction by mode, as a flat AND-OR
+    logic is_p;
+    logic is_ich;
+    logic is_skip;
+
+    assign is_p    = (mode == MODE_P);
+    assign is_ich  = (mode == MODE_ICH);
+    assign is_skip = !is_p && !is_ich;
+
     for (genvar i = 0; i < 3; i++) begin : g_recon
-        always_comb begin
-            case (mode)
-                MODE_P:   recon_value[i] = {p_recon[i], p_recon[3+i]};
-                MODE_ICH: recon_value[i] = ich_entry[i];
-                default:  recon_value[i] = {prediction[i], prediction[3+i]};
-            endcase
-        end
+        assign recon_value[i] = ({16{is_p}} & {p_recon[i], p_recon[3+i]})
+                                | ({16{is_ich}} & ich_entry[i])
+                                | ({16{is_skip}} & {prediction[i], prediction[3+i]});
     end
 
     always_ff @(posedge gclk) begin

@@ -10,4 +10,7 @@ create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Resets are held released while the chains shift
+set_case_analysis 1 [get_ports {core_rst_n rx_rst_n ring_rst_n}]
+
 source flow/sdc/interfaces.sdc
