@@ -15,9 +15,9 @@ all: test
 cases:
 	$(PYTHON) model/generate_cases.py tests/cases
 
-# Function checks on the RTL: lock, design description and the testbench
+# Function checks on the RTL: lock, design description, testbench and mutants
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j 4
 
 # Lane skew acceptance run: random lane phases, three words of skew
 skew:

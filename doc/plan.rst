@@ -430,14 +430,20 @@ three cycles after the group enters.
 =====  ===========================================================================
 stage  work
 =====  ===========================================================================
-L1     MMAP and block predictions, residuals, history distances
-L2     quantization, inverse quantization, reconstruction, history match
-L3     unit sizes and prefixes, mode choice, substream guard, buffer model, next
-       quantizer, history push, size predictions
+L1     MMAP and block predictions, residuals, history compares of pixel 0 and
+       half of pixel 2, substream headroom and QP bounds brought up to date
+L2     quantization, inverse quantization, reconstruction, unit sizes, history
+       compares of pixel 1 and the rest of pixel 2, the next QP of an ICH or
+       skip group
+L3     mode choice and guard, next QP of a P group, selection of the
+       reconstruction by mode, history push, size predictions
 =====  ===========================================================================
 
-The predictor choice for a group is computed from the group two places back
-in a pipeline beside the loop. The entropy coder, balance FIFOs and
+L3 does only small selects by mode among values that L1 and L2 prepared, so
+that no adder follows the mode choice. The predictor choice for a group is
+computed from the group two places back in two cycles beside the loop: the
+first compresses the six differences of each candidate into sum and carry
+words, the second adds and compares them. The entropy coder, balance FIFOs and
 multiplexer follow the loop and can stall it only when a balance FIFO is full.
 
 The reconstructed line buffer is read three words ahead of the word being

@@ -1,0 +1,103 @@
+# Physical flow through global placement, one database per stage
+PYTHON ?= python3
+FLOW_DIR := build/flow
+FLOW_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+RTL_FILES := $(shell $(PYTHON) flow/design_files.py)
+MACRO_VIEWS := $(foreach macro,$(FLOW_MACROS),$(FLOW_DIR)/macros/$(macro).lef $(FLOW_DIR)/macros/$(macro)_TT_1p8V_25C.lib)
+OPENROAD := openroad -exit -no_init -threads 8
+FLOW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach macro,$(FLOW_MACROS),$(FLOW_DIR)/macros/$(macro).lef)
+
+.PHONY: synth floorplan pdn scan place flow-place check-floorplan check-floorplan-bad
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb
+flow-place: place
+
+# Content stamps
+# A stage reruns only when the content of its inputs changes, not their
+# dates, because the checkout is laid anew. Its stamp holds the inputs'
+# checksums and is rewritten only when one of them differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Step of a stage with its log, whose end is shown on failure; the stage's
+# output is then removed, so that the next run repeats it
+define run_stage
+	@echo "flow: $(1)"
+	@$(2) > $(FLOW_DIR)/$(1).log 2>&1 || (tail -40 $(FLOW_DIR)/$(1).log; rm -f $@; false)
+endef
+
+# Macro views
+$(FLOW_DIR)/macros.inputs: FORCE
+	$(call content_stamp,flow/macro_views.tcl)
+
+$(MACRO_VIEWS) &: $(FLOW_DIR)/macros.inputs
+	$(call run_stage,macros,tclsh flow/macro_views.tcl $(FLOW_DIR)/macros $(FLOW_MACROS))
+
+# Synthesis
+$(FLOW_DIR)/synth.inputs: FORCE
+	$(call content_stamp,$(RTL_FILES) flow/synth.tcl)
+
+$(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt &: $(FLOW_DIR)/synth.inputs
+	$(call run_stage,synth,MACROS="$(FLOW_MACROS)" RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
+	@cat $(FLOW_DIR)/synth_cells.txt
+
+# Floorplan
+$(FLOW_DIR)/floorplan.inputs: FORCE $(FLOW_DIR)/synth.v $(MACRO_VIEWS)
+	$(call content_stamp,$(FLOW_DIR)/synth.v $(FLOW_DIR)/synchronizers.txt $(MACRO_VIEWS) \
+		flow/floorplan.tcl flow/settings.tcl flow/pin_order.cfg)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# Power grid
+$(FLOW_DIR)/pdn.inputs: FORCE $(FLOW_DIR)/floorplan.odb
+	$(call content_stamp,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.inputs
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Scan flops
+$(FLOW_DIR)/scan.inputs: FORCE $(FLOW_DIR)/pdn.odb
+	$(call content_stamp,$(FLOW_DIR)/pdn.odb flow/scan.tcl flow/settings.tcl)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+# Global placement
+$(FLOW_DIR)/place.inputs: FORCE $(FLOW_DIR)/scan.odb
+	$(call content_stamp,$(FLOW_DIR)/scan.odb flow/place.tcl flow/report_timing.tcl flow/layout_image.py \
+		flow/settings.tcl $(wildcard flow/sdc/*.sdc))
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	$(call run_stage,place_func,STAGE=place MODE=func $(OPENROAD) flow/report_timing.tcl)
+	$(call run_stage,place_shift,STAGE=place MODE=shift $(OPENROAD) flow/report_timing.tcl)
+	@cat $(FLOW_DIR)/place_func_slack.txt $(FLOW_DIR)/place_shift_slack.txt
+	$(call run_stage,place_image,$(PYTHON) flow/layout_image.py $(FLOW_DIR)/place.def $(FLOW_DIR)/place.png $(FLOW_LEFS))
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/place.odb
+	$(OPENROAD) flow/check_floorplan.tcl
+
+# The same check on a copy with transmit buffer 0 turned from MX to R0,
+# which it must fail
+check-floorplan-bad: $(FLOW_DIR)/place.odb
+	@echo 'read_db $(FLOW_DIR)/place.odb' > $(FLOW_DIR)/turned.tcl
+	@echo 'set macro [[ord::get_db_block] findInst u_talker/u_tx_buffer0/u_sram]' >> $(FLOW_DIR)/turned.tcl
+	@echo '$$macro setPlacementStatus PLACED' >> $(FLOW_DIR)/turned.tcl
+	@echo '$$macro setOrient R0' >> $(FLOW_DIR)/turned.tcl
+	@echo 'write_db $(FLOW_DIR)/turned.odb' >> $(FLOW_DIR)/turned.tcl
+	@$(OPENROAD) $(FLOW_DIR)/turned.tcl > $(FLOW_DIR)/turned.log 2>&1
+	@if PLACED=$(FLOW_DIR)/turned.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/check_turned.log 2>&1; then \
+		cat $(FLOW_DIR)/check_turned.log; echo "the check passed a turned macro"; false; fi
+	@grep "^FAIL" $(FLOW_DIR)/check_turned.log
+	@grep -q "^FAIL  macro .*u_tx_buffer0" $(FLOW_DIR)/check_turned.log
+
+FORCE:

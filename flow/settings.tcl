@@ -1,0 +1,97 @@
+# Kit, macro views and shared names for every OpenROAD stage
+set flow_dir build/flow
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+package require json
+set design_file [open design.json]
+set macros [dict get [json::json2dict [read $design_file]] macros]
+close $design_file
+
+set_thread_count 8
+
+# Slow corner; the macros have only their typical view
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach macro $macros {
+    read_liberty $flow_dir/macros/${macro}_TT_1p8V_25C.lib
+}
+
+# Constraints of one mode, read from the project root as sign-off reads them
+# OpenSTA only warns about a name that matches nothing; here it stops the
+# stage, so that no constraint is silently lost.
+proc read_constraints {mode} {
+    rename ::sta::sta_warn ::sta::sta_warn_only
+    proc ::sta::sta_warn {id message} {
+        if {[string match "*not found*" $message]} {
+            error "STA-$id $message"
+        }
+        ::sta::sta_warn_only $id $message
+    }
+    set failed [catch {read_sdc flow/sdc/$mode.sdc} message]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_only ::sta::sta_warn
+    if {$failed} {
+        error "flow/sdc/$mode.sdc: $message"
+    }
+}
+
+# Endpoints that no constraint times stop the stage
+# check_setup also lists endpoints that only a set_max_delay from an
+# asynchronous port bounds, such as a synchronizer's first stage on a reset
+# port; sign-off counts those as timed, and so do we.
+proc check_endpoints {mode} {
+    set untimed {}
+    foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+        foreach pin [lrange $error 1 end] {
+            if {[find_timing_paths -to $pin -path_delay max] eq ""} {
+                lappend untimed $pin
+            }
+        }
+    }
+    if {$untimed ne ""} {
+        error "$mode constraints leave [llength $untimed] endpoints untimed: [lrange $untimed 0 9]"
+    }
+}
+
+# Supply pins without a net
+proc check_supply_pins {} {
+    set unconnected 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr unconnected
+            }
+        }
+    }
+    if {$unconnected > 0} {
+        error "$unconnected supply pins are unconnected"
+    }
+}
+
+# Routing layers
+# Signals stay on met1 to met4, so that met5 carries only the grid.
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pin_layer_vertical_edges met3
+set pin_layer_horizontal_edges met2
+
+# Probe and low-power cells, as in the platform
+set dont_use_cells {*__probe* *__lpflow*}
+
+# Scan twin of a plain flop, empty for a synchronizer stage or another cell
+# Synthesis lists the synchronizer stages by name, without the escapes that
+# the database adds to brackets.
+set synchronizer_file [open $flow_dir/synchronizers.txt]
+foreach name [split [string trim [read $synchronizer_file]] \n] {
+    set ::synchronizer($name) 1
+}
+close $synchronizer_file
+proc scan_twin {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__df} $master]} {
+        return ""
+    }
+    if {[info exists ::synchronizer([string map {\\ {}} [$inst getName]])]} {
+        return ""
+    }
+    return [regsub {__df} $master {__sdf}]
+}
