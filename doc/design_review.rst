@@ -162,6 +162,60 @@ Second reading of the plan
        answers it with status 2 (lost in reset) when the core enters reset.
      - Reset run with ring requests outstanding during ``core_rst_n``.
 
+Findings during implementation
+------------------------------
+
+These came from the model, the testbench and the first placements, and
+changed the specification the same way as the review findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - With unit ``k`` of group ``g`` on substream ``(k + g) mod 4``,
+       substreams 0 and 2 always took the chroma units with two residuals,
+       reached the guard first and forced 346 skip groups in the workload.
+     - high
+     - Substream ``(k + g + (g div 4)) mod 4``; the workload now has no skip
+       group.
+     - Reference model and every bench run compared word for word.
+   * - I2
+     - The crossing FIFO's read side read its flop storage straight into the
+       aligner's pop logic: an 8.5 ns crossing path at placement against the
+       6.4 ns bound.
+     - high
+     - A read-side output register; the lane alignment latency becomes 5.56
+       core cycles at worst against 8.
+     - Placement timing; lane skew run.
+   * - I3
+     - The four-cycle pointer clear of the plan is too short where the other
+       clock is slow: the core side of a ring FIFO cleared before the ring
+       side could have stopped.
+     - medium
+     - The clear waits three of the other side's cycles plus one of its own:
+       6 core cycles against a lane, 12 against the ring.
+     - Reset runs; the reasoning in the specification.
+   * - I4
+     - Clock gates closed during reset, so gated flops saw no clock edge while
+       their reset was held from time zero and kept wrong values in a
+       two-state simulation from a zero start.
+     - medium
+     - The slice and talker gates are open while reset is asserted.
+     - Every bench run from a zero start; four-state reset check.
+   * - I5
+     - A short line brought the next line early enough that the store had to
+       drop a half-line, which the reference model does not predict.
+     - low
+     - Test cases keep a full line's slot for every long packet, as a
+       camera's fixed line period does.
+     - Bench run ``errors``.
+
 Cases that held
 ---------------
 
