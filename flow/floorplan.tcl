@@ -196,7 +196,8 @@ foreach inst $placed {
 # where global routing overflowed once the placer had filled them with
 # logic. Global placement keeps logic out of them; buffers may still go
 # there. Blocking the gaps between the centre-line and edge macros as well
-# pushed the logic into the centre channel and raised the overflow tenfold.
+# pushed the logic into the centre channel between the input banks, and the
+# global routing overflow rose from 531 to 4,323.
 proc box_um {inst} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set box [$inst getBBox]
