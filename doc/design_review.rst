@@ -331,7 +331,11 @@ experiment. The findings and what was done:
      - The inverter drives ``clk1`` and the capture registers from one net
        beside the macro; the arrival difference is reported with the SRAM
        read paths as an estimate.
-     - SRAM read report (open: no check that fails yet).
+     - ``make sram-paths`` fails when a capture clock comes more than
+       0.3 ns after ``clk1`` at ff, under the smallest ``dout1`` delay the
+       view gives (0.339 ns). On r1's database the latest was 0.061 ns, and
+       ``make sram-paths-bad`` (two delay cells ahead of line buffer 0's
+       capture flops, 0.963 ns) fails it.
    * - C4
      - A stage costs 0.44 to 0.65 ns at ss, not 0.3, and the builder's binary
        H-tree needs five or six levels over about 1,300 leaf inputs.

@@ -9,7 +9,7 @@ FLOW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(fo
 FLOW_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(FLOW_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco final gds gds-image sram-paths flow pin-orders check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -168,7 +168,18 @@ gds-image: $(FLOW_DIR)/final.gds
 sram-paths: $(FLOW_DIR)/final.odb
 	$(call run_stage,sram_paths_slow,STAGE=final DATABASE=build/signoff/bagnoli_venc/layout/final.odb CORNER=slow SPEF=build/signoff/bagnoli_venc/parasitics/ss_100C_1v60.spef $(OPENROAD) flow/report_sram.tcl)
 	$(call run_stage,sram_paths_fast,STAGE=final DATABASE=build/signoff/bagnoli_venc/layout/final.odb CORNER=fast SPEF=build/signoff/bagnoli_venc/parasitics/ff_n40C_1v95.spef $(OPENROAD) flow/report_sram.tcl)
-	@grep -h -E "address to clk1|hold at its capture" $(FLOW_DIR)/sram_paths_slow.log $(FLOW_DIR)/sram_paths_fast.log
+	@grep -h -E "address to clk1|hold at its capture|read path" $(FLOW_DIR)/sram_paths_slow.log $(FLOW_DIR)/sram_paths_fast.log
+
+# The fast-corner report on a copy whose line buffer 0 capture clock comes
+# two delay cells after clk1, which it must fail
+sram-paths-bad: $(FLOW_DIR)/final.odb
+	@SOURCE=build/signoff/bagnoli_venc/layout/final.odb BAD=$(FLOW_DIR)/late_capture.odb $(OPENROAD) \
+		checks/bad_designs/late_capture_clock.tcl > $(FLOW_DIR)/late_capture.log 2>&1 || (cat $(FLOW_DIR)/late_capture.log; false)
+	@if STAGE=final DATABASE=$(FLOW_DIR)/late_capture.odb CORNER=fast SPEF=build/signoff/bagnoli_venc/parasitics/ff_n40C_1v95.spef \
+			$(OPENROAD) flow/report_sram.tcl > $(FLOW_DIR)/sram_paths_bad.log 2>&1; then \
+		cat $(FLOW_DIR)/sram_paths_bad.log; echo "the report passed a late capture clock"; false; fi
+	@grep -E "^u_slice0/u_line_buffer" $(FLOW_DIR)/sram_paths_bad.log
+	@grep -q "^u_slice0/u_line_buffer: read path miss" $(FLOW_DIR)/sram_paths_bad.log
 
 # Pin order of each edge for the neighbours, from the final database
 pin-orders: handoff-pin-orders
