@@ -10,6 +10,8 @@ import picture
 import slice_coder
 
 LINE_GAP = 140
+LINE_PACE = 8
+PACED_SEED = 147
 FULL_LINE_BYTES = 4 + 3840 + 2
 
 # Every long packet gets the slot of a full line, as a camera's fixed line
@@ -109,13 +111,38 @@ def errors_case():
     return registers, events
 
 
+def paced_frame(virtual_channel, ptp_time):
+    """Two lines sent at one lane word in eight, slower than a slice codes.
+
+    The first line is short, so slice 1 gets 477 words and pads the rest, and
+    its last two groups enter the loop in consecutive cycles. In slice 0 of the
+    first line, seed 147 makes the substream that wrote the last word before
+    the final group also cross a word boundary in it, so that its two last
+    words are written back to back, the second with no other substream left.
+    """
+    frame = picture.natural_frame(2, PACED_SEED)
+    events = [("ptp", ptp_time)]
+    events.append(("burst", csi2.short_packet(virtual_channel, csi2.FRAME_START)))
+    events.append(("pace", LINE_PACE))
+    events.append(("burst", csi2.long_packet(virtual_channel, csi2.YUV422_8BIT, pixel_payload(frame[0])[:3828])))
+    events.append(("pace", LINE_PACE))
+    events.append(("burst", csi2.long_packet(virtual_channel, csi2.YUV422_8BIT, pixel_payload(frame[1]))))
+    events.append(("burst", csi2.short_packet(virtual_channel, csi2.FRAME_END)))
+    return events
+
+
 def content_case():
     registers = register_writes(0, 0x3E, 0, 3, 0xFFFFFFFFFFFFF000)
+
+    # The slices wait on input through the paced frame, so each group enters
+    # the loop as soon as it is complete, also across half-line ends
+    events = paced_frame(0, 0x0000000000000700)
+
     # Seed 162 gives, in both slices and for each of the four units, ICH groups
     # that meet the substream guard with only a few bits of headroom, which
     # tests the guard's ICH unit sizes.
     frame = picture.content_frame(4, 162)
-    events = frame_events(frame, 0, 0x0000000000000ABC)
+    events += frame_events(frame, 0, 0x0000000000000ABC)
     return registers, events
 
 
@@ -146,7 +173,9 @@ def write_lines(path, lines):
 def input_entries(events):
     entries = []
     for kind, value in events:
-        if kind == "ptp":
+        if kind == "pace":
+            entries.append("{:08x}".format(0x04000000 | value))
+        elif kind == "ptp":
             entries.append("02000000")
             entries.append("{:08x}".format(value >> 32))
             entries.append("{:08x}".format(value & 0xFFFFFFFF))
@@ -178,7 +207,7 @@ def main():
     os.makedirs(directory, exist_ok=True)
     for name, build in CASES.items():
         registers, events = build()
-        result = block.run(dict(registers), events)
+        result = block.run(dict(registers), [event for event in events if event[0] != "pace"])
         base = os.path.join(directory, name)
 
         write_lines(base + "_cfg.hex", ["{:02x}{:08x}".format(address, data) for address, data in registers])

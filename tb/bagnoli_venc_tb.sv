@@ -181,6 +181,7 @@ module bagnoli_venc_tb;
     int          burst_length [MAX_BURSTS];
     int          burst_start [MAX_BURSTS];
     int          burst_gap [MAX_BURSTS];
+    int          burst_pace [MAX_BURSTS];
     bit          burst_sets_time [MAX_BURSTS];
     logic [63:0] burst_time_value [MAX_BURSTS];
     bit          burst_frame_start [MAX_BURSTS];
@@ -217,6 +218,7 @@ module bagnoli_venc_tb;
         int          length;
         int          next_start;
         int          frame_starts;
+        int          pace;
         bit          time_pending;
         logic [63:0] time_value;
         logic [31:0] entry;
@@ -241,6 +243,7 @@ module bagnoli_venc_tb;
         index = 0;
         length = 0;
         next_start = 8;
+        pace = 1;
         time_pending = 1'b0;
         time_value = '0;
         while (stream_memory[index][31:24] != 8'h03) begin
@@ -257,12 +260,14 @@ module bagnoli_venc_tb;
                         burst_length[burst_count] = length;
                         burst_start[burst_count] = next_start;
                         burst_gap[burst_count] = int'(entry[23:0]);
+                        burst_pace[burst_count] = pace;
                         burst_sets_time[burst_count] = time_pending;
                         burst_time_value[burst_count] = time_value;
                         burst_frame_start[burst_count] = length == 4 && burst_bytes[index - 4][5:0] == 6'h00;
-                        next_start += burst_words(length);
+                        next_start += pace * burst_words(length) - pace + 1;
                         burst_count++;
                         time_pending = 1'b0;
+                        pace = 1;
                         length = 0;
                     end
                     next_start += int'(entry[23:0]);
@@ -272,6 +277,7 @@ module bagnoli_venc_tb;
                     time_value = {stream_memory[index + 1], stream_memory[index + 2]};
                     index += 2;
                 end
+                8'h04: pace = int'(entry[23:0]);
                 default: fail($sformatf("stream entry %0d reads %h", index, entry));
             endcase
             index++;
@@ -392,6 +398,7 @@ module bagnoli_venc_tb;
             burst_gap[b - 1] += 1500;
             burst_start[b] = stream_cycles + 1500;
             burst_gap[b] = 140;
+            burst_pace[b] = 1;
             burst_sets_time[b] = 1'b0;
             burst_frame_start[b] = 1'b0;
             burst_frame[b] = burst_frame[burst_count - 1];
@@ -551,6 +558,12 @@ module bagnoli_venc_tb;
                     lane_bytes = (length + 3 - n) / 4;
                     words = (lane_bytes + 1) / 2;
                     for (int k = 0; k < words; k++) begin
+                        // A paced burst has idle words between its words
+                        if (k > 0)
+                            repeat (burst_pace[b] - 1) begin
+                                drive_idle(1'b1);
+                                next_cycle();
+                            end
                         low = burst_first_byte[b] + 8 * k + n;
                         data[7:0] <= burst_bytes[low];
                         if (8 * k + n + 4 < length) begin
@@ -586,6 +599,58 @@ module bagnoli_venc_tb;
             end
         end
     end
+
+    // Lane skew as driven at the pins. Each lane counts its own clock edges
+    // from the stream start and notes the edge at which the DUT samples a
+    // sync word, so the spread of one burst's notes is its skew in words.
+    localparam int LANE_SKEW_WORDS = 3;
+
+    longint sync_edges [LANES][$];
+
+    for (genvar n = 0; n < LANES; n++) begin : g_skew_probe
+        longint edges = 0;
+
+        always @(posedge lane_clock[n]) begin
+            if (stream_go) begin
+                if (lane_sync[n] && lane_active[n] && lane_valid[n] != 2'b00)
+                    sync_edges[n].push_back(edges);
+                edges++;
+            end
+        end
+    end
+
+    // Every burst seen on all four lanes must be spread by exactly the skew
+    // that the run claims: three words in the skew and content runs, none
+    // elsewhere. Runt bursts reach only some lanes, so the errors run is left out.
+    task automatic check_skew_span();
+        int     claimed;
+        int     bursts;
+        longint low;
+        longint high;
+
+        if (lane_faults || !stream_go)
+            return;
+        claimed = test_name == "skew" || test_name == "content" ? LANE_SKEW_WORDS : 0;
+        bursts = sync_edges[0].size();
+        for (int n = 1; n < LANES; n++)
+            bursts = sync_edges[n].size() < bursts ? sync_edges[n].size() : bursts;
+        if (bursts == 0)
+            fail("no burst reached all four lanes, so the lane skew is unmeasured");
+        for (int b = 0; b < bursts; b++) begin
+            low = sync_edges[0][b];
+            high = low;
+            for (int n = 1; n < LANES; n++) begin
+                low = sync_edges[n][b] < low ? sync_edges[n][b] : low;
+                high = sync_edges[n][b] > high ? sync_edges[n][b] : high;
+            end
+            if (high - low != longint'(claimed)) begin
+                fail($sformatf("burst %0d reaches the lanes %0d words apart, the run claims %0d",
+                               b, high - low, claimed));
+                break;
+            end
+        end
+        $display("lane skew: %0d bursts measured at the pins, %0d words claimed", bursts, claimed);
+    endtask
 
     // Lane-cycle timing of the stream
     function automatic real lane_cycle_time(int lane, longint cycle);
@@ -1948,6 +2013,7 @@ module bagnoli_venc_tb;
         int release_rx;
         int release_core;
         int release_ring;
+        int early;
 
         $timeformat(-9, 1, " ns", 0);
         void'($value$plusargs("test=%s", test_name));
@@ -1975,9 +2041,11 @@ module bagnoli_venc_tb;
         if (test_name == "skew" || test_name == "content") begin
             for (int n = 0; n < LANES; n++)
                 lane_skew[n] = int'(random_range(0, 3));
-            lane_skew[random_range(0, 3)] = 0;
-            lane_skew[random_range(0, 3)] = 3;
-            lane_skew[random_range(0, 3)] = 3;
+            // One lane early, and one or two others late
+            early = int'(random_range(0, 3));
+            lane_skew[early] = 0;
+            lane_skew[(early + int'(random_range(1, 3))) % LANES] = LANE_SKEW_WORDS;
+            lane_skew[(early + int'(random_range(1, 3))) % LANES] = LANE_SKEW_WORDS;
         end
         lane_framing = test_name != "workload";
         lane_faults = test_name == "errors";
@@ -2039,6 +2107,7 @@ module bagnoli_venc_tb;
 
         // Nothing left over on the ring
         ring_expect_quiet(20, "end of run");
+        check_skew_span();
         $display("%0d packets received, %0d matched, %0d skipped after resets, %0d cut by a core reset",
                  packets_received, packets_matched, packets_skipped, packets_aborted);
         $display("FIGURE cycles %0d", core_cycle);
