@@ -49,7 +49,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/bagnoli_venc -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-bad sram-paths sram-paths-bad || status=1; \
 	exit $$status
 
 clean:
