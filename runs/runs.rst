@@ -109,3 +109,7 @@ read paths from ``make sram-paths``.
 ``r2c_place.png`` is ``build/flow/place.png`` of run r2c, the placement of
 the closure flow: logic spread over the free core, line and rate buffers
 300 um east, and the 100 um channel between the input banks.
+
+Function runs on the RTL are recorded apart from the flow runs:
+`t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and
+13, the lane skew span check, and the reasons for the mutants still alive.
