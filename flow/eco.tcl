@@ -96,9 +96,11 @@ puts "$changed nets to route again"
 global_route -start_incremental
 global_route -end_incremental
 detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
-if {[check_antennas -report_file $flow_dir/eco_antennas.rpt] > 0} {
+set antenna_round 0
+while {[check_antennas -report_file $flow_dir/eco_antennas.rpt] > 0 && $antenna_round < 3} {
     repair_antennas -iterations 5 -ratio_margin 10
     detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+    incr antenna_round
 }
 check_antennas -report_file $flow_dir/eco_antennas.rpt
 

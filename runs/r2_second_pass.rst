@@ -143,18 +143,41 @@ and 0.2 on r1's floorplan: lighter adjustments plan more met1.
 The router's first pass left 109,853 violations in 8 min 8 s on 12 threads,
 against r1's 126,805 in 10 min 15 s: spreading and padding gained less at
 0.2 and 0.15 than experiment A2 did at 0.3 and 0.2 (67,215), and far from the
-few thousand aimed at. Unlike r1's, the route then converges. Violations
-after each iteration, with its time on 12 threads, as ``route.log`` gave them
-at landing:
+few thousand aimed at. Unlike r1's, the route converges. The landing at
+commit ab4ec59 left it running, and the session's end stopped it after the
+seventh iteration, so it was run again from the same global route: it
+repeated the same counts, and ended with no violation after 17 passes in
+62 min 20 s on 12 threads (``route.log``).
 
-==========  ======  ======  ======  ======  =====  =====  =====
-iteration   0       1       2       3       4      5      6
-violations  109,853 75,565  70,798  12,308  3,679  1,945  1,314
-minutes     8.1     8.5     9.0     7.7     3.5    2.9    2.4
-==========  ======  ======  ======  ======  =====  =====  =====
+====  ==========  =======
+pass  violations  minutes
+====  ==========  =======
+0        109,853      8.8
+1         75,565      8.6
+2         70,798      8.5
+3         12,308      7.5
+4          3,679      3.3
+5          1,945      2.5
+6          1,314      2.2
+7          1,128      1.7
+8            908      3.3
+9            650      4.0
+10           287      4.9
+11           157      2.8
+12           110      1.4
+13            52      1.4
+14            48      0.4
+15             6      0.7
+16             0      0.0
+====  ==========  =======
 
-The route was still running at landing, so its end, the antenna rounds, the
-ECO stage and the sign-off run are the next entries.
+The detailed route then broke the antenna rules on 184 nets (236 pins),
+mostly on via3 (140 reports) and via (73), at the inputs of small gates
+(nand2_1, o21ai_0, inv_1). The global route's diodes had been sized for the
+planned wiring. ``repair_antennas`` on the routed database inserted 391
+diodes and 13 jumpers, and the incremental route that followed went from
+12,648 violations back to none in 23 min 46 s. That left 20 nets (31 pins),
+which took a second round.
 
 The ECO stage (``flow/eco.tcl``) was tried on r1's routed database up to the
 reroute: extraction, repair of 442 nets' slew and capacitance and of hold,
