@@ -25,12 +25,14 @@ report_check_types -max_slew -max_capacitance -violators -format end
 
 # Net signatures
 # A net whose pins were added, removed or moved loses its wires, and only
-# those nets are routed again.
+# those nets are routed again. A resized cell keeps its place but moves its
+# pins, so the master is part of the signature: without it the router met
+# the old wires' ends off the new pins (DRT-1010, non-orthogonal wire).
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
     }
     return [lsort $pins]
 }

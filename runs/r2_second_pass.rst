@@ -179,6 +179,26 @@ diodes and 13 jumpers, and the incremental route that followed went from
 12,648 violations back to none in 23 min 46 s. That left 20 nets (31 pins),
 which took a second round.
 
+After the third round no antenna violation and no routing violation were
+left. The route stage took 1 h 55 min in all: 62 min for the route and 23,
+13 and 9 minutes for the three antenna rounds.
+
+The ECO stage's first try on r2c's route read -0.68 ns setup and -0.07 ns
+hold on its own extraction, resized 413 cells and inserted 35 buffers for
+426 slew and 51 capacitance violations, resized 93 more for setup (85
+endpoints, not all mended, RSZ-0062), and inserted 40 hold buffers. Of the
+nets it marked, 351 lost their wires. The reroute then stopped at once:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2239.97, 1010.65)
+     end=(2240.43, 1010.31), layer met1 on net fanout_tree1_147_out
+
+Such nets had kept their wires, since the net signature held each pin's
+instance, place and orientation but not its master: a resized cell stays in
+place and moves its pins, so the old wire ends missed them by a fraction of
+a micron. The master is now part of the signature.
+
 The ECO stage (``flow/eco.tcl``) was tried on r1's routed database up to the
 reroute: extraction, repair of 442 nets' slew and capacitance and of hold,
 legalization with the routed cells locked, and 730 nets marked to be routed
