@@ -1,5 +1,8 @@
 # Timing and electrical repair on the routed database, with the nets it
 # changed routed again
+# Read afresh from route.odb, the reroute stops in the router on wires that
+# it misreads as diagonal (DRT-1010), so make leaves this
+# stage out of the chain to the GDS for now.
 set flow_corners {slow fast}
 source flow/settings.tcl
 set_thread_count 12
@@ -43,6 +46,13 @@ foreach net [$block getNets] {
         dict set before [$net getName] [net_signature $net]
     }
 }
+
+# Incremental global routing starts ahead of the edits
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+global_route -start_incremental -allow_congestion
 
 # Repair
 # Locked cells stay where the router left them; only new and resized cells
@@ -95,8 +105,7 @@ foreach net [$block getNets] {
 puts "$changed nets to route again"
 
 # Route the changed nets, then antennas on them
-global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
 set antenna_round 0
 while {[check_antennas -report_file $flow_dir/eco_antennas.rpt] > 0 && $antenna_round < 3} {

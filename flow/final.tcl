@@ -1,6 +1,6 @@
 # Filler, final database and netlist
 source flow/settings.tcl
-read_db $flow_dir/eco.odb
+read_db $flow_dir/$::env(FINAL_SOURCE).odb
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose

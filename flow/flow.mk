@@ -140,11 +140,15 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 # Filler and the final database, netlist and DEF
-$(FLOW_DIR)/final.inputs: FORCE $(FLOW_DIR)/eco.odb
-	$(call content_stamp,$(FLOW_DIR)/eco.odb flow/final.tcl flow/settings.tcl)
+# The final database takes the route's. The ECO stage, read afresh from
+# route.odb, stops in the router on wires it misreads as diagonal (DRT-1010),
+# so it is left out of the chain until it runs inside the route's session.
+FINAL_SOURCE ?= route
+$(FLOW_DIR)/final.inputs: FORCE $(FLOW_DIR)/$(FINAL_SOURCE).odb
+	$(call content_stamp,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/settings.tcl)
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.inputs
-	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	$(call run_stage,final,FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl)
 	$(call run_stage,final_image,$(PYTHON) flow/layout_image.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png $(FLOW_LEFS))
 
 # GDS
