@@ -199,6 +199,24 @@ instance, place and orientation but not its master: a resized cell stays in
 place and moves its pins, so the old wire ends missed them by a fraction of
 a micron. The master is now part of the signature.
 
+That did not cure it. The second try marked 1,680 nets and stopped on the
+same error on the same nets. In a third, a scan of every signal and clock
+wire by ``odb::dbWireDecoder`` found no diagonal step in ``route.odb``
+(116,779 wires) nor after the repair, so the router misreads wires that are
+orthogonal. Public reports of the router describe the same false error on
+wires that begin or end in a via (OpenROAD issues 3385 and 3753). A fourth try
+started the incremental global route ahead of the edits, as an ECO round
+should, and stopped on DRT-1010 again, now also on nets such as
+``fanout_tree1_65_out`` and ``ring_out_data[7]``. Inside the route stage's
+own session the antenna rounds rerouted a routed database three times
+without it, so the repair round is to move into that session, after the
+antenna rounds, with its own extraction. That needs the route stage again
+(about two hours) and was not done here: the final database takes the
+route's, and the ECO stage stays out of the chain to the GDS
+(``FINAL_SOURCE`` in ``flow/flow.mk``). Its repair figures above, on our own
+extraction, show what is left for it: -0.68 ns of setup, -0.07 ns of hold,
+426 slew and 51 capacitance violations.
+
 The ECO stage (``flow/eco.tcl``) was tried on r1's routed database up to the
 reroute: extraction, repair of 442 nets' slew and capacitance and of hold,
 legalization with the routed cells locked, and 730 nets marked to be routed
