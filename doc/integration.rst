@@ -9,10 +9,11 @@ to place, clock, power and test the block. Ports and what is seen at them are
 specified in the interface description, and the design itself in the
 specification.
 
-Measured figures come from run r1, the first full pass through routing and
-sign-off. Its detailed route was stopped after three iterations, so its
-timing rests on partly routed nets (see the run record for r1). Every table
-of measured figures names its run.
+Measured figures come from run r2c, the release 1.0 sign-off run, whose
+route is complete and clean. Tables that were not measured again on r2c
+still give run r1, the first full pass, whose detailed route was stopped
+after three iterations; they say so. Every table of measured figures names
+its run.
 
 Neighbors and pins
 ------------------
@@ -72,7 +73,7 @@ every domain. The insertion limits apply at the slow corner (ss, 1.60 V,
 The lane alignment adds a fixed latency. In the lane skew run, with random
 lane-clock phases and three words of skew, the aligned core word followed the
 last lane's word at the pins by at most 5.56 core cycles on the RTL
-(``make skew``, four seeds) and 5.62 on the final netlist of r1
+(``make skew``, four seeds) and 5.62 on the final netlist of r2c
 (``make skew-netlist``, eight seeds), against the specified 8 cycles.
 
 Insertion delay
@@ -82,26 +83,27 @@ The table gives the clock arrival at the register clock pins of each domain,
 from the clock pin of the block, as ``make clock-tree`` measures it with
 sign-off's parasitics in ``func`` mode.
 
-.. table:: Insertion delay and skew, run r1 (ns)
+.. table:: Insertion delay and skew, run r2c (ns)
 
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
    clock            ss min   ss mean  ss max   ss skew  tt mean  tt skew  ff mean  ff skew
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
-   ``core_clk``     5.068    5.555    7.090    2.022    3.098    1.327    2.029    0.964
-   ``rxbyte_clk0``  1.456    1.483    1.519    0.063    0.838    0.034    0.563    0.021
-   ``rxbyte_clk1``  1.251    1.266    1.280    0.029    0.713    0.016    0.476    0.010
-   ``rxbyte_clk2``  1.239    1.259    1.287    0.047    0.711    0.025    0.476    0.017
-   ``rxbyte_clk3``  1.323    1.351    1.369    0.046    0.760    0.026    0.514    0.018
-   ``ring_clk``     2.529    2.632    2.942    0.413    1.446    0.233    0.920    0.140
+   ``core_clk``     3.536    4.009    4.617    1.081    2.216    0.576    1.420    0.369
+   ``rxbyte_clk0``  1.565    1.602    1.624    0.060    0.897    0.034    0.604    0.023
+   ``rxbyte_clk1``  1.532    1.554    1.579    0.048    0.872    0.027    0.587    0.017
+   ``rxbyte_clk2``  1.545    1.560    1.577    0.032    0.879    0.019    0.590    0.014
+   ``rxbyte_clk3``  1.555    1.607    1.642    0.087    0.905    0.048    0.610    0.032
+   ``ring_clk``     2.381    3.096    3.333    0.952    1.707    0.531    1.092    0.337
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
 
-The 16 SRAM clock pins on ``core_clk`` see 5.579 to 6.969 ns at ss. Run r1
-missed both core limits: insertion reached 7.090 ns against 3.5 ns and skew
-2.022 ns against 0.6 ns at ss, and the skew also failed at tt and ff. The
-lane and ring trees meet their limits at every corner. The r1 record gives
-the cause (a deep tree under each root clock gate, and the SRAM read-side
-registers hanging on an inverter with no tree), and the specification
-describes the tree that replaces it.
+The 16 SRAM clock pins on ``core_clk`` see 3.531 to 4.414 ns at ss. Run r2c
+misses both core limits at ss: insertion reaches 4.617 ns against 3.5 ns and
+skew is 1.081 ns against 0.6 ns. Core skew passes at tt (0.576 ns) and ff.
+The lane trees meet their limits at every corner, and the ring tree misses
+0.6 ns of skew at ss (0.952 ns). Run r1 had 5.068 to 7.090 ns and 2.022 ns of
+core skew at ss. The record of run r2 gives the cause: five buffer stages of
+0.5 to 1.7 ns each at ss, the slowest being root cells that balancing made
+small.
 
 Balancing the MAC
 ~~~~~~~~~~~~~~~~~
@@ -113,7 +115,7 @@ close to it. They are the 34 output registers that drive ``mac_tx_data``,
 ``mac_tx_last`` and ``mac_tx_valid`` (``mac_tx_keep`` is constant), and the 40
 registers that take ``mac_tx_ready`` and the low 32 bits of ``mac_ptp_time``.
 
-.. table:: core_clk arrival at the MAC port registers, run r1 (ns)
+.. table:: core_clk arrival at the MAC port registers, run r1, not measured on r2c (ns)
 
    ======  ===============  =========  =========  =========  ======  ==================
    corner  mean over all    MAC ports  MAC ports  MAC ports  spread  output registers
@@ -133,10 +135,23 @@ balances the MAC to the mean of the MAC port registers instead, about 0.1 ns
 later at ss, that difference comes off the setup slack of ``mac_tx_ready``
 (0.196 ns at ss) and off the hold slack of the outputs (0.170 ns at ff).
 
-Sign-off also holds every port register of ``core_clk`` (85 in ``func``,
-SRAM read-data registers among them) within 0.5 ns of the mean. Run r1 missed
-that limit with 1.458 ns at ss, on ``u_input_store/u_bank0/dout1_q[4]_reg``.
-The MAC port registers lie within 0.26 ns of that mean at ss.
+The MAC table was not measured again on r2c, whose tree is a different
+one, so the chip team must take the balance point from r2c's views. Sign-off
+holds every port register of ``core_clk`` (85 in ``func``, SRAM read-data
+registers among them) within 0.5 ns of their mean, and r2c meets it:
+
+.. table:: core_clk port registers, run r2c sign-off (ns)
+
+   ======  ==============================  ===============  ===============================================
+   corner  mean over the port registers    worst from mean  worst register
+   ======  ==============================  ===============  ===============================================
+   ss      3.818                           0.344            ``u_input_store/entry_timestamp[38]_reg``
+   tt      2.110                           0.188            ``u_input_store/entry_timestamp[38]_reg``
+   ff      1.353                           0.112            ``u_talker/u_tx_buffer0/dout1_q[0]_reg``
+   ======  ==============================  ===============  ===============================================
+
+Run r1 missed that limit with 1.458 ns at ss, on
+``u_input_store/u_bank0/dout1_q[4]_reg``.
 
 Resets
 ------
@@ -200,7 +215,9 @@ The SDC loads the MAC outputs with 50 fF and every other output with 20 fF,
 and drives every input from a ``buf_4``. The resets are bounded at 6.4 ns from their pins to the
 synchronizers, like the crossings.
 
-The slack below is sign-off's, on its own extraction of r1. Setup is taken at
+The slack below is sign-off's, on its own extraction of r1; it was not
+read out again for r2c, whose worst setup and hold paths are inside the
+block (signoff/pending). Setup is taken at
 ss in ``func`` (in ``shift`` for the shift rows), and hold is the worst of
 the three corners.
 
@@ -239,18 +256,18 @@ The specification allows a static drop of 3% of 1.8 V, 54 mV per rail, for
 the chip as a whole, and the block's drop adds to the chip's own. The chip
 therefore keeps what is left after the figures below.
 
-.. table:: Static IR drop, run r1
+.. table:: Static IR drop, run r2c
 
    ======  ==============  ===================  ==================
    rail    block drop      share of 54 mV       left for the chip
    ======  ==============  ===================  ==================
-   VPWR    5.92 mV, 0.33%  11.0%                48.1 mV
-   VGND    5.80 mV, 0.32%  10.7%                48.2 mV
+   VPWR    6.14 mV, 0.34%  11.4%                47.9 mV
+   VGND    5.98 mV, 0.33%  11.1%                48.0 mV
    ======  ==============  ===================  ==================
 
-Sign-off computed the drop at the workload's power of 132.9 mW at the typical
-corner (52.1 mW in the macros, 32.2 mW in the clock trees), with every pin
-shape as an ideal supply. The worst point is a clock buffer in the middle of
+Sign-off computed the drop at the workload's power of 130.8 mW at the typical
+corner, with every pin shape as an ideal supply (r1: 132.9 mW, of which
+52.1 mW in the macros and 32.2 mW in the clock trees). The worst point is a clock buffer in the middle of
 the core. If the chip feeds only some of the straps, the drop must be
 measured again.
 
@@ -262,7 +279,7 @@ open, the reset synchronizers are bypassed and the resets must be held high.
 All six clocks run at 20 MHz (50 ns). Each chain has one clock, and its ports
 are ``scan_in[n]`` and ``scan_out[n]`` on the south edge.
 
-.. table:: Scan chains, run r1
+.. table:: Scan chains, run r2c (``make scan-shift``, all 16 pass)
 
    ==========  ===================================  ==================  ========================
    chains      clock                                flops per chain     ports
@@ -311,26 +328,32 @@ it:
   full cycle from ``dout1`` to its capture register
 - setup and hold of every other path into or out of a macro, at every corner
 - the clock arrival at the macros' clock pins
-- the input transition on the address and mask pins, held to the block's
-  1.5 ns limit because no cell meets the view's 0.04 ns
+- the input transition on the macro inputs, held to 0.5 ns (the view's own
+  default limit) by a run-time copy of the view, because no cell meets its
+  0.04 ns pin limit, and driven from a buffer beside each pin; run r2c still
+  has slew misses at those buffers' inputs (signoff/pending)
 - the macro power in the IR drop analysis, where 2.5 mW per macro is assumed
 
-.. table:: SRAM read paths at ss, run r1 (estimates, typical-only view)
+.. table:: SRAM read paths at ss, run r2c (estimates, typical-only view)
 
    ===========================  ====================  ======================
    macro                        address to ``clk1``   ``dout1`` to register
    ===========================  ====================  ======================
-   ``u_input_store/u_bank0``    4.951 ns              3.367 ns
-   ``u_input_store/u_bank1``    4.279 ns              3.129 ns
-   ``u_slice0/u_line_buffer``   4.858 ns              4.449 ns
-   ``u_slice0/u_rate_buffer``   4.410 ns              5.162 ns
-   ``u_slice1/u_line_buffer``   4.981 ns              4.512 ns
-   ``u_slice1/u_rate_buffer``   4.565 ns              5.202 ns
-   ``u_talker/u_tx_buffer0``    5.101 ns              4.473 ns
-   ``u_talker/u_tx_buffer1``    5.265 ns              4.369 ns
+   ``u_input_store/u_bank0``    3.218 ns              4.655 ns
+   ``u_input_store/u_bank1``    3.606 ns              4.580 ns
+   ``u_slice0/u_line_buffer``   4.143 ns              4.497 ns
+   ``u_slice0/u_rate_buffer``   3.071 ns              4.401 ns
+   ``u_slice1/u_line_buffer``   3.968 ns              3.973 ns
+   ``u_slice1/u_rate_buffer``   2.994 ns              4.242 ns
+   ``u_talker/u_tx_buffer0``    3.339 ns              4.602 ns
+   ``u_talker/u_tx_buffer1``    3.849 ns              4.047 ns
    ===========================  ====================  ======================
 
-The figures are slacks (``make sram-paths``). A real slow-corner view would
+The figures are slacks (``make sram-paths``). At ff the hold slack of
+``dout1`` into its capture registers is 6.728 ns or more, and the capture
+clock comes at most 0.070 ns after ``clk1`` (limit 0.3 ns, under the view's
+smallest ``dout1`` delay of 0.339 ns, since the view has no arc for a change
+of ``dout1`` at the rising edge of ``clk1``). A real slow-corner view would
 be slower. The kit's older 32x256 macro, which has one, reads thirteen times
 slower at 100 C than at its typical corner, which is why the read port has
 half a cycle at the address and a full cycle at the data. Gate-level
@@ -340,39 +363,39 @@ after the falling edge of ``clk1``.
 What was run
 ------------
 
-.. table:: Checks on run r1
+.. table:: Checks on run r2c
 
    ==============================  =============================================  ========
    check                           result                                         verdict
    ==============================  =============================================  ========
-   ``signoff run``, all checks     ``SIGNOFF FAIL``                               fail
-   setup at ss, ``func``           -4.228 ns, 212 endpoints                       fail
-   hold at ff                      -0.014 ns, 4 endpoints                         fail
-   routing, DRC, LVS, antennas     17,882 router violations, 4,504 DRC markers,   fail
-                                   1,050 shorts, 197 antenna nets
-   port skew, clock-pin slew       1.458 ns at ss (limit 0.5), 751 ps at tt       fail
-                                   (limit 150)
-   static IR drop                  5.92 mV, 0.33%                                 pass
-   port budgets                    every interface at every corner                pass
-   ``make clock-tree``             ``core_clk`` over its limits, lanes and ring   fail
-                                   within theirs
-   ``make gray-buses``             worst 1.262 ns, spread 0.645 ns at ss          pass
+   ``signoff run``, all checks     ``SIGNOFF FAIL``, open items in                fail
+                                   signoff/pending
+   setup at ss, ``func``           -1.265 ns, 243 endpoints                       fail
+   hold at tt and ff               -0.029 ns (tt), -0.024 ns (ff)                 fail
+   slew and capacitance at ss      4,484 and 498 pins over                        fail
+   routing, DRC, LVS, antennas     clean                                          pass
+   port skew                       0.344 ns at ss (limit 0.5)                     pass
+   clock-pin slew at tt            232 ps, 251 pins (limit 150)                   fail
+   static IR drop                  6.14 mV, 0.34%                                 pass
+   ``make clock-tree``             ``core_clk`` insertion and skew at ss, and     fail
+                                   ``ring_clk`` skew at ss, over their limits
+   ``make gray-buses``             worst 1.683 ns, spread 1.095 ns at ss          pass
    ``make scan-shift``             16 chains, 12,319 flops                        pass
    ``make reset-xcheck``           RTL and final netlist                          pass
    ``make skew``                   5.56 core cycles at worst, RTL                 pass
    ``make skew-netlist``           5.62 core cycles at worst, final netlist       pass
    ==============================  =============================================  ========
 
-The netlist lane skew run simulates r1's routed netlist in Icarus with the
+The netlist lane skew run simulates r2c's routed netlist in Icarus with the
 PDK's cell models and no cell delays. It measures from each lane word at the
 pins to the Q pins of the aligner's output register. It shows that the
 function and the latency survive synthesis, scan insertion and layout, but
 not the effect of the clock trees' delays, which the crossing constraints and
 ``make gray-buses`` cover.
 
-The block is not signed off. Run r1's route was unfinished, and its timing,
-slew, DRC, LVS and antenna failures follow mostly from that. The core clock
-tree missed its insertion and skew limits. Nothing has been checked against a
-slow or fast view of the macros in use, since the kit has none, and dynamic
-IR drop has not been analysed. The hand-off views (LEF, Liberty, SPEF) of r1 have not
-been read into a chip-level run.
+The block is not signed off. The route of r2c is clean, but no repair ran on
+its extracted parasitics, so setup, hold, slew and capacitance miss, and the
+core clock tree misses its insertion and skew limits at ss. Nothing has been
+checked against a slow or fast view of the macros in use, since the kit has
+none, and dynamic IR drop has not been analysed. The hand-off views of r2c
+(``make handoff``) have been written but not read into a chip-level run.

@@ -222,3 +222,119 @@ reroute: extraction, repair of 442 nets' slew and capacitance and of hold,
 legalization with the routed cells locked, and 730 nets marked to be routed
 again. Its first try stopped on ``[WARNING DPL-0011] Padding check failed``,
 since r1 was placed without padding, so the stage asks for none.
+
+Core clock tree: where the insertion goes
+-----------------------------------------
+
+The tree of r2c, traced at ss on estimated parasitics (``cts.odb``), spends
+its time in five stages of 0.5 to 1.0 ns each. The slowest leaf (3.97 ns):
+
+==========================  =============  ================  ==========  =======
+stage                       cell           output (ns)       slew (ns)   fanout
+==========================  =============  ================  ==========  =======
+trunk, south pin            clkbuf_16      0.693             0.617       37
+root, at the centre         clkbuf_16      1.625             0.595       1
+level 2                     clkbuf_8       2.606             0.629       7
+level 1                     clkbuf_8       3.423             0.472       16
+gate copy                   sdlclkp_4      3.967             0.151       7
+==========================  =============  ================  ==========  =======
+
+Of the 10,657 core registers, the median is clocked at 3.74 ns, 1% before
+3.45 ns and 95% before 3.97 ns (the 256 SRAM read-side flops, clocked half a
+period later, are in the last 5%). The root wires run up to 1.9 mm from the centre, so the wire was
+suspected first. Experiment c3 put a clkbuf_16 at the trunk's end to drive
+the 37 root buffers and a repeater halfway along each root wire longer than
+500 um (33 of them), and balanced as before. The leaf outputs came out at
+3.90 to 4.52 ns, against 3.37 to 4.06 ns. Two more stages on most paths
+cost about 0.5 ns, and splitting the wires saved little, since the wires
+themselves are fast (met3 at 0.16 ohm/um, so a 1.3 mm root wire has an RC of
+about 25 ps). The insertion is set by the
+number of stages and their slews. Balancing by smaller cells on early
+branches raised the slews on them (0.9 ns behind a root clkbuf_4) and moved
+the latest leaf from 3.76 to 4.06 ns. This experiment is not a third attempt
+at the target: that needs fewer stages or faster ones (clock inverters, whose
+delay at ss is about half a buffer's, and balancing without downsizing), and
+was not built.
+
+Sign-off of r2c
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
+b48c009, its ``build/`` linked to r2c's, so that every flow stage was taken
+from its content stamp and nothing was rebuilt. ``signoff run`` took 37
+minutes on 12 jobs and ended in ``SIGNOFF FAIL``: routing, antenna, DRC, LVS
+and record failed only because their pending rows were still there with
+nothing under them failing (``remove the row``). Slack, clocks and
+electrical stayed open (``runs/r2c_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r1
+     - r2c
+   * - routing (router's own check)
+     - 17,882 violations
+     - clean
+   * - DRC (sign-off deck)
+     - 4,504 markers
+     - clean
+   * - LVS
+     - 1,050 shorts
+     - clean
+   * - antennas
+     - 197 nets
+     - clean
+   * - setup, func, ss
+     - -4.228 ns, 212 endpoints
+     - -1.265 ns, 243 endpoints, TNS -88.56 ns
+   * - hold, tt and ff
+     - -0.014 ns (ff), 4 endpoints
+     - -0.029 ns (tt, 2), -0.024 ns (ff, 8)
+   * - slew and capacitance over, ss
+     - 4,008 and 468 pins
+     - 4,484 and 498 pins
+   * - core_clk port registers from the mean, ss
+     - 1.458 ns
+     - 0.344 ns
+   * - clock-pin slew, tt
+     - 751 ps
+     - 232 ps, 251 pins over
+   * - core_clk insertion and skew, ss (``make clock-tree``)
+     - 5.07 to 7.09 ns, 2.022 ns
+     - 3.536 to 4.617 ns, 1.081 ns
+   * - ring_clk skew, ss
+     - 0.413 ns
+     - 0.952 ns
+   * - static IR drop, VPWR
+     - 0.33%
+     - 0.34% (6.14 mV)
+
+The worst setup path starts at ``u_slice1/u_loop/u_history_match/later_reg``,
+whose 120 loads ``repair_design`` had served with a chain of twelve buffers
+(7.5 ns, one of them a hold delay cell), since the placement's buffer trees
+start at 200 loads:
+
+.. code-block:: text
+
+   4.0970 ^ u_slice1/u_loop/u_history_match/later_reg/CLK
+   4.8481 ^ u_slice1/u_loop/u_history_match/later_reg/Q
+   5.1920 ^ .../_10540_/X (buf_6)        10 loads
+    ...    ten buffers in series, 10 loads each
+  12.3042 ^ .../_10551_/X (dlymetal6s4s_1) 10 loads
+  16.9517 ^ u_slice1/u_loop/u_history_match/match_last[25]_reg/D
+  -1.2651   slack (VIOLATED)
+
+The fix is a buffer tree for every net above about 60 loads in the placement
+stage. The hold misses are on transmit buffer 0's scan inputs from
+``u_talker/u_builder/wr_offset_q[3]_reg``, and the slew and capacitance
+misses are where the ECO stage would have repaired; both wait for the repair
+round inside the route's session.
+
+The core clock's launch in the worst path shows where the insertion goes on
+extracted parasitics: a root clkbuf_4 (chosen by balancing) takes 1.72 ns to
+drive 173 fF of root wire, against 0.5 to 0.8 ns for each stage below it.
+Balancing by smaller root cells is what makes the latest leaves late, as the
+estimates showed (section above). The SRAM read-side registers now sit at
+up to 221 ps of clock slew at tt behind their clkinv_16, against 751 ps, and
+need their 32 flops split over two inverters or a leaf level of their own.

@@ -85,14 +85,14 @@ figure.
      - \-
      - `r2 <r2_second_pass.rst>`_
    * - r2c
-     - 45119f3
-     - detailed route running at landing (1,314 violations after seven iterations)
-     - -0.55 (global route, after repair and diodes)
-     - \-
-     - -0.08
-     - 0
-     - \-
-     - 3,017,496 placed (cells and macros)
+     - b48c009 (flow scripts of 1852d71 to the tree, 45119f3 for global route)
+     - GDS and the whole sign-off run (release 1.0); ECO stage left out
+     - -1.265 (extracted; 243 endpoints)
+     - -88.56
+     - -0.029 (tt), -0.024 (ff)
+     - 0 (global route); 0 router violations
+     - 0 (sign-off decks)
+     - 928,662 placed cells (47.05% with the macros)
      - `r2 <r2_second_pass.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
@@ -109,6 +109,11 @@ read paths from ``make sram-paths``.
 ``r2c_place.png`` is ``build/flow/place.png`` of run r2c, the placement of
 the closure flow: logic spread over the free core, line and rate buffers
 300 um east, and the 100 um channel between the input banks.
+``r2c_final.png`` is ``build/flow/final_gds.png`` of r2c from
+``make gds-image``. The ``r2c_*.txt`` files are excerpts of r2c's reports:
+sign-off's summary lines (``r2c_signoff.txt``, with the pending rows' text
+cut), ``make clock-tree``, ``make gray-buses``, ``make sram-paths`` and
+``make skew-netlist``.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and

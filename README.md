@@ -7,91 +7,88 @@ sends two compressed-video packets a line to the Ethernet MAC. The block,
 `bagnoli_venc`, is one flat level in sky130hd with eight SRAM macros and a
 78.125 MHz core clock.
 
-![Routed layout](runs/r1_final.png)
+![Routed layout](runs/r2c_final.png)
 
-The picture is met1 to met4 of the GDS of run r1 (see [runs](runs/runs.rst)),
+The picture is met1 to met4 of the GDS of run r2c (see [runs](runs/runs.rst)),
 drawn by `flow/gds_image.py`, with the eight SRAM macros in red.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is r1, the
-first full pass: `signoff run` gave `SIGNOFF FAIL`, because its detailed
-route was stopped after three iterations with 17,882 violations (so routing,
-DRC, LVS and antennas fail), setup at the slow corner missed by 4.23 ns, and
-the core clock tree missed its skew and insertion targets. The function and
-logic checks pass on its final netlist: bench, coverage, mutants, gate
-simulation, equivalence, RTL match, structure and crossings. Every open check
-is listed with its figure in `signoff/pending`.
+Release 1.0 is **not signed off**. Its figures come from run r2c:
+`make signoff` in a clean clone of commit b48c009, whose `signoff run` ended
+in `SIGNOFF FAIL` for two reasons. The release commit differs from b48c009
+only in documents, `runs/` and `signoff/pending`. Five checks (routing, antenna, DRC, LVS and
+record) failed only because their rows still stood in `signoff/pending`
+while nothing under them failed any more; those rows are now removed. Three
+checks stay open, with their figures in `signoff/pending`:
 
-The closure work since r1 (run r2, [record](runs/r2_second_pass.rst)) changed
-the floorplan, placement, clock tree and routing at the causes that r1's
-reports showed, and has not yet reached a sign-off run:
+- slack: setup at ss misses by 1.265 ns (243 endpoints), behind a buffer
+  chain that repair strung along a 120-load net; hold misses by 0.029 ns at
+  tt and 0.024 ns at ff on transmit-buffer scan inputs;
+- electrical: 4,484 pins over the slew limit and 498 over capacitance at ss;
+- clocks: 251 clock pins over 150 ps of slew at tt, most of them SRAM
+  read-side registers.
 
-- Placement is spread at a density of 0.35 with a site of padding on each
-  side of every cell, the line buffers sit 300 um east of the input banks'
-  read ports, and the channel between the banks is 110 um. On r1's netlist
-  the router's first pass fell from 126,805 to 67,215 violations with
-  spreading alone ([experiments](runs/e1_route_and_tree_experiments.rst)).
-  r2c's global route has no overflow at r1's adjustments of 0.2 and 0.15,
-  Its first pass still left 109,853 violations, but the route converges:
-  1,314 after seven iterations (48 minutes), still running at this landing.
-- Nets of more than 200 loads (the core reset and `scan_en`) get buffer
-  trees, since `repair_design` had strung the reset along a 7 ns chain.
-- The core clock tree has its gates at the leaves: each RTL gate is copied
-  once per cluster of at most 10 registers, free registers get a leaf buffer,
-  each SRAM read-clock inverter is a clkinv_16 leaf beside its macro, and two
-  levels of clusters with balanced root buffers lie above them. Its leaf
-  outputs span 3.37 to 4.06 ns at ss on estimated parasitics (r2c), so the
-  3.5 ns insertion target is expected to miss.
-- The SRAM inputs are held to 0.5 ns and driven from buffers beside the pins;
-  the outline is fixed at the frozen figures; an ECO stage repairs the
-  extracted route.
-- CI stops the flow at the legal global placement and runs the bench beside
-  it: 486 s in a clean clone, against about 2,000 s before.
+Our own core clock tree check misses too (`make clock-tree`): insertion
+3.536 to 4.617 ns and skew 1.081 ns at ss, against 3.5 and 0.6, and the ring
+clock's skew is 0.952 ns at ss. Skew at tt and ff, the lane trees, the Gray
+buses, scan shift, the four-state reset checks, utilization and the SRAM read
+report pass.
 
-The RTL is frozen at commit 414806f (no file in `rtl/` has changed since). An
-RTL change needs a reason from a report, a review finding or a failing test,
-recorded in `runs/`.
+The route of r2c is complete: no router violation after 17 passes, no
+antenna violation after three repair rounds, and sign-off's DRC and LVS are
+clean. The ECO stage that was to repair timing and slew on the extracted
+route stops in the router on wires it misreads as diagonal (DRT-1010) when it
+reads the routed database afresh, in four tries; the final database is
+therefore the route's ([record](runs/r2_second_pass.rst)). The repair round
+is to move into the route stage's own session, where three antenna rounds
+rerouted the routed database without that error.
 
-The design is 110,689 cells at synthesis. The statement of work estimated
-37,000; the plan was corrected to 111,000 after the first synthesis (each
+The RTL is frozen at commit 414806f (no file in `rtl/` has changed since).
+The design is 110,689 cells at synthesis; the statement of work estimated
+37,000, the plan was corrected to 111,000 after the first synthesis (each
 slice encoder is about 41,000 cells), and the locked ceiling is 222,000.
 
 ## Targets and measured results
 
-Unless a row says otherwise, figures are from run r1: commit e4217cb in a
-clean clone, `make gds` and `make signoff` (sign-off's own extraction, slow
-corner ss 100 C 1.60 V, fast corner ff -40 C 1.95 V).
+Unless a row says otherwise, figures are from run r2c: a clean clone of
+commit b48c009, `make signoff SIGNOFF_FLAGS=--record` with the flow's stages
+taken from the content-stamped build of r2c (sign-off's own extraction; ss
+100 C 1.60 V, tt 25 C 1.80 V, ff -40 C 1.95 V). Run r1 (commit e4217cb) is
+given where it shows the change.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r1 sign-off, goal |
-| last lane word to aligned word | at most 8 core cycles | 5.56 (RTL); 5.62 on r1's final netlist, 8 seeds | `make skew`, commit 7db5057; `make skew-netlist`, commit edb3af6 on r1's netlist |
-| mutants caught, all / control | 85% / 70% | 86.7% / 95% | `signoff run --only lock,design,bench,mutants,coverage`, commit bc1a55d (r1: 86.7% / 80%) |
-| coverage, lines / branches | 90% | 99.16% / 98.79% | same run, commit bc1a55d |
-| bench runs | at most 12, under 40 s | 12 runs, 12.2 s of simulation | same run, commit bc1a55d |
-| gate simulation, synthesized and final netlists | pass from 3 random starts and all ones | pass | r1 sign-off |
-| cells at synthesis | about 111,000 (corrected plan), ceiling 222,000 | 110,689 | r1 sign-off |
-| starting utilization | 45% | 45.02% (46.78% final, taps left out) | r1, `make utilization` |
-| final utilization (cells, taps, macros) | | 47.9% | r1 sign-off |
-| outline | 3:2, die at most 6,527,000 um2 | 3,102.24 x 2,067.20 um core, die 6,526,580 um2 | fixed in `flow/floorplan.tcl` since commit b17490d |
-| setup, func, ss | no violation | -4.228 ns, 212 endpoints (missed) | r1 sign-off |
-| setup, shift, ss | no violation | +1.550 ns | r1 sign-off |
-| hold, func and shift, ff | no violation | -0.014 ns, 4 endpoints (missed) | r1 sign-off |
-| hold, ss | no violation | +0.121 ns | r1 sign-off |
-| core_clk skew, ss | 0.6 ns | 2.022 ns (missed); lanes 0.029 to 0.063, ring 0.413 | r1, `make clock-tree` |
-| insertion delay, ss | 3.5 ns core, 3.0 ns lanes | core 7.09 ns max, 5.56 mean (missed); lanes 1.52 max | r1, `make clock-tree` |
-| port registers from the mean clock arrival | 0.5 ns | 1.458 ns at ss (missed) | r1 sign-off |
-| clock-pin slew, tt | 150 ps | 751 ps (missed) | r1 sign-off |
-| Gray bus delay and spread | 6.4 ns, 1.5 ns | worst 1.262 ns, spread 0.645 ns (ss) | r1, `make gray-buses` |
-| static IR drop | 3% per rail | 0.33% (5.9 mV) | r1 sign-off |
-| power, workload | | 132.9 mW | r1 sign-off |
-| global route overflow | none | none | r1 `grt.log`; none in r2c |
-| router's first pass | a few thousand | 109,853 in 8 min (r2c, 12 threads), 1,314 after seven iterations; 67,215 in experiment A2 at heavier adjustments; r1 126,805 (missed) | r2c `route.log`; runs/e1 |
+| throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r2c sign-off, goal |
+| last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r2c's final netlist, 8 seeds | `make skew` in CI; `make skew-netlist` on r2c's `final.v` |
+| mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 106) | r2c sign-off (r1: 86.7% / 80%) |
+| coverage, lines / branches | 90% | 99.16% / 98.79% | `signoff run --only lock,design,bench,mutants,coverage` on b459799's tree |
+| bench runs | at most 12, under 40 s | 12 runs, 11.1 s of simulation | same run |
+| gate simulation, synthesized and final netlists | pass | pass, 24 of 24 | r2c sign-off |
+| equivalence, RTL match, structure, crossings | pass | pass | r2c sign-off |
+| cells at synthesis | about 111,000 (corrected plan), ceiling 222,000 | 110,689 | r2c sign-off |
+| starting utilization | 45% | 45.02% | r2c, `make utilization` |
+| final utilization (cells and macros over the core) | at most 70% | 47.05% | r2c, `make utilization` |
+| outline | 3:2, die at most 6,527,000 um2 | 3,102.24 x 2,067.20 um core, die 6,526,580 um2 | r2c sign-off, goal |
+| setup, func, ss | no violation | -1.265 ns, 243 endpoints, TNS -88.56 ns (missed; r1 -4.228) | r2c sign-off |
+| setup, shift, ss | no violation | +1.288 ns | r2c sign-off |
+| hold, func and shift | no violation | -0.029 ns at tt (2 endpoints), -0.024 ns at ff (8) (missed); +0.101 ns at ss | r2c sign-off |
+| core_clk skew | 0.6 ns | 1.081 ns at ss (missed); 0.576 at tt, 0.369 at ff | r2c, `make clock-tree` (r1: 2.022 at ss) |
+| insertion delay, ss | 3.5 ns core, 3.0 ns lanes | core 3.536 to 4.617 ns (missed; r1 7.09 max); lanes 1.642 max | r2c, `make clock-tree` |
+| other domains' skew | 0.6 ns | lanes 0.032 to 0.087 at ss; ring 0.952 at ss (missed), 0.531 at tt | r2c, `make clock-tree` |
+| port registers from the mean clock arrival | 0.5 ns | core_clk 0.344 ns at ss (r1: 1.458, missed) | r2c sign-off |
+| clock-pin slew, tt | 150 ps | 232 ps, 251 pins over (missed; r1 751 ps) | r2c sign-off |
+| slew and capacitance, ss | none over | 4,484 pins over slew, 498 over capacitance (missed) | r2c sign-off |
+| Gray bus delay and spread | 6.4 ns, 1.5 ns | worst 1.683 ns, spread 1.095 ns (ss) | r2c, `make gray-buses` |
+| SRAM read paths (estimates, typical-only view) | positive slack; capture clock at most 0.3 ns after `clk1` | setup slack 2.994 ns or more at ss; hold 6.728 ns or more and at most 0.070 ns late at ff | r2c, `make sram-paths` |
+| static IR drop | 3% per rail | 0.34% VPWR (6.14 mV), 0.33% VGND | r2c sign-off |
+| power, workload | | 130.8 mW at tt | r2c sign-off |
+| global route overflow | none | none | r2c `grt.log` |
+| router's first pass | a few thousand | 109,853 in 8.8 min (missed); the route then converges to 0 after 17 passes, 62 min | r2c `route.log` |
+| routing, DRC, LVS, antennas | clean | clean (r1: 17,882 router violations, 4,504 DRC markers, 1,050 LVS shorts, 197 antenna nets) | r2c sign-off |
 | CI time | about 20 minutes | 486 s | clean clone of commit 1ac2ec4 |
-| routing, DRC, LVS, antennas | clean | 17,882 router violations, 4,504 DRC markers, 1,050 LVS shorts, 197 antenna nets (missed) | r1 sign-off |
-| scan shift through every chain | pass | pass, 16 chains, 12,319 flops | r1, `make scan-shift` |
-| four-state reset check, RTL and final netlist | no unknown control output | pass | r1, `make reset-xcheck reset-xcheck-netlist` |
+| scan shift through every chain | pass | pass, 16 chains | r2c, `make scan-shift` |
+| four-state reset check, RTL and final netlist | no unknown control output | pass | r2c, `make reset-xcheck reset-xcheck-netlist` |
 
 ## Using the repository
 
@@ -103,13 +100,14 @@ corner ss 100 C 1.60 V, fast corner ff -40 C 1.95 V).
 | `make flow-place` | the same, then slew, capacitance and setup repair of the placement |
 | `make early` | sign-off's early check of the constraints and taps on the globally placed database |
 | `make check-floorplan` | holds the globally placed design to the floorplan and scan targets |
-| `make gds` | the rest of the flow: scan stitching, clock tree, global and detailed route, the ECO stage on the extracted route, fill, final database and GDS |
-| `make signoff` | `make gds`, then `signoff run signoff/bagnoli_venc.toml`, then our own checks and their failing twins; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make gds` | the rest of the flow: scan stitching, clock tree, global and detailed route with antenna rounds, fill, final database and GDS |
+| `make eco` | the ECO stage on the extracted route (`flow/eco.tcl`); it stops on DRT-1010 and is not part of `make gds` (`FINAL_SOURCE` in `flow/flow.mk`) |
+| `make signoff` | `make gds`, then `signoff run signoff/bagnoli_venc.toml`, then our own checks, the SRAM read report and their failing twins; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the views for chip integration into `build/handoff/`, after `make signoff`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF and SDC per mode |
 | `make skew-netlist` | the lane skew run on the final netlist with the kit's cell models |
 | `make own-checks` | our own checks on the final database: scan shift, four-state reset (RTL and netlist), clock trees, Gray buses, utilization |
 | `make own-checks-bad` | each own check on a deliberately bad design, passing only if the check fails |
-| `make sram-paths` | the SRAM read paths on sign-off's parasitics: setup at ss, and the hold of the read data at ff (review findings R7, V3) |
+| `make sram-paths` | the SRAM read paths on sign-off's parasitics: setup at ss, and at ff the hold of the read data and how late the capture clock comes after `clk1` (review findings R7, V3, C3); `make sram-paths-bad` must fail on a late capture clock |
 | `make pin-orders` | the pin order of each edge for the neighbours, from the final database, in `build/handoff/pin_order_<edge>.txt` |
 | `.ci/run` | what CI runs on every landing: cases, `make test`, the flow through global placement and its checks |
 
