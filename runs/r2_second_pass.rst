@@ -338,3 +338,15 @@ Balancing by smaller root cells is what makes the latest leaves late, as the
 estimates showed (section above). The SRAM read-side registers now sit at
 up to 221 ps of clock slew at tt behind their clkinv_16, against 751 ps, and
 need their 32 flops split over two inverters or a leaf level of their own.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of the release commit 05d2fc4, with the
+rows for routing, antenna, DRC, LVS and record removed from
+``signoff/pending``, took every flow stage from its content stamp again and
+ended in ``SIGNOFF OPEN``: 27 checks passed, and slack, clocks and electrical
+stayed open with the same figures as above. The record check passed all 18
+of its items against ``runs/signoff.csv`` (``runs/release_1.0_signoff.txt``).
+``make handoff`` in the same clone wrote all 20 views
+(``runs/r2c_handoff.txt``).

@@ -86,7 +86,8 @@ figure.
      - `r2 <r2_second_pass.rst>`_
    * - r2c
      - b48c009 (flow scripts of 1852d71 to the tree, 45119f3 for global route)
-     - GDS and the whole sign-off run (release 1.0); ECO stage left out
+     - GDS and the whole sign-off run, again from the release commit 05d2fc4
+       (``SIGNOFF OPEN``); ECO stage left out
      - -1.265 (extracted; 243 endpoints)
      - -88.56
      - -0.029 (tt), -0.024 (ff)
@@ -112,8 +113,9 @@ the closure flow: logic spread over the free core, line and rate buffers
 ``r2c_final.png`` is ``build/flow/final_gds.png`` of r2c from
 ``make gds-image``. The ``r2c_*.txt`` files are excerpts of r2c's reports:
 sign-off's summary lines (``r2c_signoff.txt``, with the pending rows' text
-cut), ``make clock-tree``, ``make gray-buses``, ``make sram-paths`` and
-``make skew-netlist``.
+cut), ``make clock-tree``, ``make gray-buses``, ``make sram-paths``,
+``make skew-netlist`` and the list that ``make handoff`` writes.
+``release_1.0_signoff.txt`` holds the summary lines of the release run.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and

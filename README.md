@@ -14,10 +14,13 @@ drawn by `flow/gds_image.py`, with the eight SRAM macros in red.
 
 ## Status
 
-Release 1.0 is **not signed off**. Its figures come from run r2c:
-`make signoff` in a clean clone of commit b48c009, whose `signoff run` ended
-in `SIGNOFF FAIL` for two reasons. The release commit differs from b48c009
-only in documents, `runs/` and `signoff/pending`. Five checks (routing, antenna, DRC, LVS and
+Release 1.0 (commit 05d2fc4) is **not signed off**. `make signoff` in a
+clean clone of the release commit ended in `SIGNOFF OPEN`: 27 checks passed,
+and slack, clocks and electrical are open, each with its figure and cause in
+`signoff/pending`. Its figures equal those of run r2c, the same build signed
+off from commit b48c009 with `--record` (sign-off's record check passed all
+18 of its items against `runs/signoff.csv`). That earlier run ended in
+`SIGNOFF FAIL` for two reasons. Five checks (routing, antenna, DRC, LVS and
 record) failed only because their rows still stood in `signoff/pending`
 while nothing under them failed any more; those rows are now removed. Three
 checks stay open, with their figures in `signoff/pending`:
@@ -53,7 +56,8 @@ slice encoder is about 41,000 cells), and the locked ceiling is 222,000.
 
 Unless a row says otherwise, figures are from run r2c: a clean clone of
 commit b48c009, `make signoff SIGNOFF_FLAGS=--record` with the flow's stages
-taken from the content-stamped build of r2c (sign-off's own extraction; ss
+taken from the content-stamped build of r2c, and the same again from the
+release commit 05d2fc4 (sign-off's own extraction; ss
 100 C 1.60 V, tt 25 C 1.80 V, ff -40 C 1.95 V). Run r1 (commit e4217cb) is
 given where it shows the change.
 
@@ -62,8 +66,8 @@ given where it shows the change.
 | throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r2c sign-off, goal |
 | last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r2c's final netlist, 8 seeds | `make skew` in CI; `make skew-netlist` on r2c's `final.v` |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 106) | r2c sign-off (r1: 86.7% / 80%) |
-| coverage, lines / branches | 90% | 99.16% / 98.79% | `signoff run --only lock,design,bench,mutants,coverage` on b459799's tree |
-| bench runs | at most 12, under 40 s | 12 runs, 11.1 s of simulation | same run |
+| coverage, lines / branches | 90% | 99.16% / 98.79% | r2c sign-off |
+| bench runs | at most 12, under 40 s | 12 runs, 11.1 s of simulation | `signoff run --only lock,design,bench,mutants,coverage` on the tree of b459799 |
 | gate simulation, synthesized and final netlists | pass | pass, 24 of 24 | r2c sign-off |
 | equivalence, RTL match, structure, crossings | pass | pass | r2c sign-off |
 | cells at synthesis | about 111,000 (corrected plan), ceiling 222,000 | 110,689 | r2c sign-off |
@@ -86,7 +90,7 @@ given where it shows the change.
 | global route overflow | none | none | r2c `grt.log` |
 | router's first pass | a few thousand | 109,853 in 8.8 min (missed); the route then converges to 0 after 17 passes, 62 min | r2c `route.log` |
 | routing, DRC, LVS, antennas | clean | clean (r1: 17,882 router violations, 4,504 DRC markers, 1,050 LVS shorts, 197 antenna nets) | r2c sign-off |
-| CI time | about 20 minutes | 486 s | clean clone of commit 1ac2ec4 |
+| CI time | about 20 minutes | 442 s, 7 passed | clean clone of the release commit 05d2fc4, `.ci/run` with an empty HOME |
 | scan shift through every chain | pass | pass, 16 chains | r2c, `make scan-shift` |
 | four-state reset check, RTL and final netlist | no unknown control output | pass | r2c, `make reset-xcheck reset-xcheck-netlist` |
 
