@@ -1,122 +1,202 @@
-# Timing and electrical repair on the routed database, with the nets it
-# changed routed again
-# Read afresh from route.odb, the reroute stops in the router on wires that
-# it misreads as diagonal (DRT-1010), so make leaves this
-# stage out of the chain to the GDS for now.
-set flow_corners {slow fast}
-source flow/settings.tcl
-set_thread_count 12
-read_db $flow_dir/route.odb
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_constraints func
-set_routing_layers -signal $signal_layers -clock met2-met4
+# ECO on the routed database: high-fanout chains rebuilt as trees, clock
+# leaf drive, read-clock inverters and port buffers, then timing and
+# electrical repair, with the nets it changed routed again, on parasitics
+# extracted as sign-off extracts them
+set eco_source route
+source flow/eco_common.tcl
 
-# Extracted parasitics of the route, the same for both corners
-proc extract {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::flow_dir/eco.spef
-    foreach corner $::flow_corners {
-        read_spef -corner $corner $::flow_dir/eco.spef
-    }
+set before [signatures]
+lock_cells
+
+# High-fanout chains
+# Synthesis buffered wide nets as chains of buffers of ten loads each: the
+# worst path of r2c ran from history_match's later register through 12 of
+# them, 7.5 ns at ss (15 deep and 62 buffers in all for 573 loads). A net
+# whose buffers lie five or more deep loses them and gets a tree of buf_16
+# clusters of at most 16 loads instead, as the placement does for nets of
+# over 200 loads. Macro input drivers stay.
+proc chain_buffer {inst} {
+    expr {[regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]] &&
+        ![string match macro_input_* [$inst getName]] && ![string match */macro_input_* [$inst getName]]}
 }
-extract
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators -format end
-
-# Net signatures
-# A net whose pins were added, removed or moved loses its wires, and only
-# those nets are routed again. A resized cell keeps its place but moves its
-# pins, so the master is part of the signature: without it the router met
-# the old wires' ends off the new pins (DRT-1010, non-orthogonal wire).
-proc net_signature {net} {
-    set pins {}
+proc chain {net depth} {
+    set deepest $depth
+    set buffers {}
     foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![chain_buffer [$iterm getInst]]} {
+            continue
+        }
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lassign [chain $output [expr {$depth + 1}]] found more
+        set deepest [expr {max($deepest, $found)}]
+        lappend buffers [$inst getName] {*}$more
     }
-    return [lsort $pins]
+    return [list $deepest $buffers]
 }
-set block [ord::get_db_block]
-set before [dict create]
+set chains {}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        dict set before [$net getName] [net_signature $net]
-    }
-}
-
-# Incremental global routing starts ahead of the edits
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.0
-set_global_routing_layer_adjustment met4 0.0
-global_route -start_incremental -allow_congestion
-
-# Repair
-# Locked cells stay where the router left them; only new and resized cells
-# move in legalization. No padding is asked for here, since legalizing next
-# to routed cells with it failed the placement check on r1's database.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName] [[$inst getMaster] getName]
-    }
-}
-set_dont_use $dont_use_cells
-unset_case_analysis [get_ports scan_en]
-repair_design
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.02
-set_case_analysis 0 [get_ports scan_en]
-foreach {name master} $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
-        $inst setPlacementStatus PLACED
-    }
-}
-detailed_placement
-foreach {name master} $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-global_connect
-check_supply_pins
-
-set changed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    if {[$net getSigType] ne "SIGNAL"} {
         continue
     }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [chain_buffer [$driver getInst]]} {
+        continue
+    }
+    lassign [chain $net 0] deepest buffers
+    if {$deepest >= 5} {
+        lappend chains [list [[$driver getInst] getName] [[$driver getMTerm] getName] $deepest $buffers]
+    }
+}
+set sta_cells [dict create]
+foreach cell [get_cells -hierarchical *] {
+    dict set sta_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+foreach entry $chains {
+    lassign $entry name pin deepest buffers
+    set cells [lmap buffer $buffers {dict get $sta_cells $buffer}]
+    # The nets lose their wires first, and the incremental global route
+    # starts only after this: with it started, it stopped on a merged net
+    # whose routes missed the pins it gained (GRT-0703)
+    set driver_net [[[$block findInst $name] findITerm $pin] getNet]
+    foreach net [concat [list $driver_net] [lmap buffer $buffers {[[$block findInst $buffer] findITerm X] getNet}]] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        incr changed
+    }
+    remove_buffers {*}$cells
+    set net [[[$block findInst $name] findITerm $pin] getNet]
+    set loads [llength [sink_list $net]]
+    set level 1
+    while {[llength [sink_list $net]] > 12} {
+        set clusters [cluster [sink_list $net] 16 [expr {150 * $level * $level}]]
+        buffer_clusters $clusters sky130_fd_sc_hd__buf_16 $net eco_tree$level {} SIGNAL
+        incr level
+    }
+    puts "$name/$pin: $deepest deep, [llength $buffers] buffers removed, $loads loads in [expr {$level - 1}] levels"
+}
+
+set_routing_layers -signal $signal_layers -clock met2-met4
+global_route -start_incremental -allow_congestion
+
+# Leaf drive
+# At the typical corner 256 register clock pins were over 150 ps of slew on
+# r2c: 91 behind nine clkbuf_4 leaves of ten registers, and 165 behind the
+# read-clock inverters. A leaf buffer with a register pin over 140 ps
+# becomes a clkbuf_8.
+set typical_slew_limit 0.140
+proc typical_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set scenes [list [sta::find_scene typical]]
+    return [expr {max([sta::Vertex_slew_scenes_string $vertex rise $scenes max 0 4],
+        [sta::Vertex_slew_scenes_string $vertex fall $scenes max 0 4])}]
+}
+set leaves {}
+foreach pin [dict values $registers] {
+    if {[typical_slew $pin] <= $typical_slew_limit} {
+        continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_4" && [lsearch -exact $leaves [$inst getName]] < 0} {
+        lappend leaves [$inst getName]
     }
 }
-puts "$changed nets to route again"
-
-# Route the changed nets, then antennas on them
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
-set antenna_round 0
-while {[check_antennas -report_file $flow_dir/eco_antennas.rpt] > 0 && $antenna_round < 3} {
-    repair_antennas -iterations 5 -ratio_margin 10
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
-    incr antenna_round
+foreach name $leaves {
+    replace_cell $name sky130_fd_sc_hd__clkbuf_8
 }
-check_antennas -report_file $flow_dir/eco_antennas.rpt
+puts "[llength $leaves] leaf buffers now clkbuf_8"
 
-extract
-report_worst_slack -max
-report_worst_slack -min
+# Read-clock inverters
+# Each clkinv_16 beside a macro's clk1 drives the pin and the 32 read-side
+# registers along up to 580 um of the macro's edge. The registers are split
+# into groups of at most 12 within 200 um; the group nearest clk1 stays on
+# the inverter, and each other group gets a clkinv_16 of its own beside it,
+# on the same input, so that every register keeps one inverter between it
+# and the leaf. A first version put each new inverter at its group's centre:
+# the leaf then drove their long input wires, and those registers came
+# 0.5 to 0.6 ns later than any other at ss (5.24 ns).
+set inverters 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clk1 [$inst findITerm clk1]
+    set net [$clk1 getNet]
+    set inverter [[$net getFirstOutput] getInst]
+    set input [[$inverter findITerm A] getNet]
+    set flops {}
+    foreach sink [sink_list $net] {
+        if {[lindex $sink 0] ne $clk1} {
+            lappend flops $sink
+        }
+    }
+    lassign [$clk1 getAvgXY] found x1 y1
+    set groups [cluster $flops 12 200]
+    set nearest 0
+    set distance {}
+    foreach group $groups {
+        lassign [centre $group] x y
+        lappend distance [expr {abs($x - $x1) + abs($y - $y1)}]
+    }
+    set nearest [lsearch $distance [tcl::mathfunc::min {*}$distance]]
+    set index 0
+    foreach group $groups {
+        if {$index != $nearest} {
+            lassign [$inverter getLocation] x y
+            set name [$inverter getName]_split$index
+            set copy [odb::dbInst_create $block [$inverter getMaster] $name]
+            set output [odb::dbNet_create $block ${name}_out]
+            $output setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $output
+            move_sinks $group $output
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr inverters
+        }
+        incr index
+    }
+}
+puts "$inverters read-clock inverters added"
+
+# Port buffers
+# The clkbuf_16 at each lane and ring clock pin was found up to 1,370 um
+# from its pin in r2c (ring_clk: pin at the north edge, buffer near the
+# ring node), so the outside driver drove the long wire, with 1.18 ns of
+# slew at the buffer's input at ss. Each goes back beside its pin.
+set core [$block getCoreArea]
+foreach port {rxbyte_clk0 rxbyte_clk1 rxbyte_clk2 rxbyte_clk3 ring_clk} {
+    set inst [$block findInst clock_port_$port]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
+    lassign [$inst getLocation] old_x old_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    puts [format "clock_port_%s: from (%.1f, %.1f) to (%.1f, %.1f) um" $port \
+        [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Repair on the parasitics extracted at the start of this stage
+# scan_en is left free, so that the shift paths get hold repair too.
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+repair_design
+# Buffer removal is left out, for the same reason as above (GRT-0703)
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+
+legalize
+reroute $before repair
+extract repair
+set registers [register_pins]
+report_state "repair"
 report_check_types -max_slew -max_capacitance -violators -format end
+
 write_db $flow_dir/eco.odb

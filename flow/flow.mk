@@ -9,7 +9,7 @@ FLOW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(fo
 FLOW_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(FLOW_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco eco-fix final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -24,6 +24,7 @@ cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+eco-fix: $(FLOW_DIR)/eco_fix.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 flow: gds
@@ -132,18 +133,26 @@ $(FLOW_DIR)/route.inputs: FORCE $(FLOW_DIR)/grt.odb
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
-# Repair on the extracted route, and the changed nets routed again
+# ECO on the routed database: repair on extracted parasitics, and the
+# changed nets routed again
 $(FLOW_DIR)/eco.inputs: FORCE $(FLOW_DIR)/route.odb
-	$(call content_stamp,$(FLOW_DIR)/route.odb flow/eco.tcl flow/settings.tcl $(wildcard flow/sdc/*.sdc))
+	$(call content_stamp,$(FLOW_DIR)/route.odb flow/eco.tcl flow/eco_common.tcl flow/extract.tcl \
+		flow/settings.tcl $(wildcard flow/sdc/*.sdc))
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
-# Filler and the final database, netlist and DEF
-# The final database takes the route's. The ECO stage, read afresh from
-# route.odb, stops in the router on wires it misreads as diagonal (DRT-1010),
-# so it is left out of the chain until it runs inside the route's session.
-FINAL_SOURCE ?= route
+# What the ECO stage left, repaired on the parasitics of its own route
+$(FLOW_DIR)/eco_fix.inputs: FORCE $(FLOW_DIR)/eco.odb
+	$(call content_stamp,$(FLOW_DIR)/eco.odb flow/eco_fix.tcl flow/eco_common.tcl flow/extract.tcl \
+		flow/settings.tcl $(wildcard flow/sdc/*.sdc))
+
+$(FLOW_DIR)/eco_fix.odb: $(FLOW_DIR)/eco_fix.inputs
+	$(call run_stage,eco_fix,$(OPENROAD) flow/eco_fix.tcl)
+
+# Filler and the final database, netlist and DEF, from the ECO stage's
+# database (FINAL_SOURCE=route takes the route's instead)
+FINAL_SOURCE ?= eco_fix
 $(FLOW_DIR)/final.inputs: FORCE $(FLOW_DIR)/$(FINAL_SOURCE).odb
 	$(call content_stamp,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/settings.tcl)
 
