@@ -9,7 +9,7 @@ FLOW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(fo
 FLOW_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(FLOW_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco eco-fix final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco eco-fix eco-route final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -25,6 +25,7 @@ grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
 eco-fix: $(FLOW_DIR)/eco_fix.odb
+eco-route: $(FLOW_DIR)/eco_route.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 flow: gds
@@ -150,9 +151,17 @@ $(FLOW_DIR)/eco_fix.inputs: FORCE $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/eco_fix.odb: $(FLOW_DIR)/eco_fix.inputs
 	$(call run_stage,eco_fix,$(OPENROAD) flow/eco_fix.tcl)
 
+# The nets that the first ECO stage left without a wire, routed
+$(FLOW_DIR)/eco_route.inputs: FORCE $(FLOW_DIR)/eco_fix.odb
+	$(call content_stamp,$(FLOW_DIR)/eco_fix.odb flow/eco_route.tcl flow/eco_common.tcl flow/extract.tcl \
+		flow/settings.tcl $(wildcard flow/sdc/*.sdc))
+
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_route.inputs
+	$(call run_stage,eco_route,$(OPENROAD) flow/eco_route.tcl)
+
 # Filler and the final database, netlist and DEF, from the ECO stage's
 # database (FINAL_SOURCE=route takes the route's instead)
-FINAL_SOURCE ?= eco_fix
+FINAL_SOURCE ?= eco_route
 $(FLOW_DIR)/final.inputs: FORCE $(FLOW_DIR)/$(FINAL_SOURCE).odb
 	$(call content_stamp,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/settings.tcl)
 

@@ -104,8 +104,9 @@ given where it shows the change.
 | `make flow-place` | the same, then slew, capacitance and setup repair of the placement |
 | `make early` | sign-off's early check of the constraints and taps on the globally placed database |
 | `make check-floorplan` | holds the globally placed design to the floorplan and scan targets |
-| `make gds` | the rest of the flow: scan stitching, clock tree, global and detailed route with antenna rounds, fill, final database and GDS |
-| `make eco` | the ECO stage on the extracted route (`flow/eco.tcl`); it stops on DRT-1010 and is not part of `make gds` (`FINAL_SOURCE` in `flow/flow.mk`) |
+| `make gds` | the rest of the flow: scan stitching, clock tree, global and detailed route with antenna rounds, the two ECO stages, fill, final database and GDS |
+| `make eco` | the first ECO stage on the routed database (`flow/eco.tcl`): parasitics extracted as sign-off extracts them, high-fanout chains rebuilt as trees, clock leaf and port-buffer fixes, timing and electrical repair, the changed nets routed again |
+| `make eco-fix` | the second ECO stage (`flow/eco_fix.tcl`): the read clocks made whole again and repair on the first stage's route; its database is the final one (`FINAL_SOURCE` in `flow/flow.mk`) |
 | `make signoff` | `make gds`, then `signoff run signoff/bagnoli_venc.toml`, then our own checks, the SRAM read report and their failing twins; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the views for chip integration into `build/handoff/`, after `make signoff`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF and SDC per mode |
 | `make skew-netlist` | the lane skew run on the final netlist with the kit's cell models |
