@@ -313,7 +313,10 @@ electrical stayed open (``runs/r2c_signoff.txt``).
 The worst setup path starts at ``u_slice1/u_loop/u_history_match/later_reg``,
 whose 120 loads ``repair_design`` had served with a chain of twelve buffers
 (7.5 ns, one of them a hold delay cell), since the placement's buffer trees
-start at 200 loads:
+start at 200 loads. (Run r3 corrected this: the buffers carry synthesis
+names, and the chain is synthesis's buffering of the register's 573 loads
+through buffers of ten loads each, 15 deep and 62 in all; see
+``r3_eco.rst``.)
 
 .. code-block:: text
 

@@ -96,6 +96,18 @@ figure.
      - 928,662 placed cells (47.05% with the macros)
      - `r2 <r2_second_pass.rst>`_
 
+   * - r3
+     - 8dc9528 and 205223f, on r2c's route
+     - ECO stages on the routed database; sign-off of the second stage's
+       database stopped after 21 checks; final database stays the route's
+     - -1.060 (extracted; 54 endpoints; 157 tree nets unrouted, so optimistic)
+     - -27.38
+     - met at ss, tt and ff
+     - \-
+     - not run
+     - \-
+     - `r3 <r3_eco.rst>`_
+
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
 (``build/flow/synth_cells.txt`` and ``build/flow/place_*_slack.txt``, written
 by ``flow/synth.tcl`` and ``flow/report_timing.tcl``), and ``place.png`` is
@@ -116,6 +128,8 @@ sign-off's summary lines (``r2c_signoff.txt``, with the pending rows' text
 cut), ``make clock-tree``, ``make gray-buses``, ``make sram-paths``,
 ``make skew-netlist`` and the list that ``make handoff`` writes.
 ``release_1.0_signoff.txt`` holds the summary lines of the release run.
+``r3_signoff_partial.txt`` holds the summary lines of r3's sign-off run on
+the second ECO stage's database, stopped after 21 checks.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and

@@ -25,8 +25,8 @@ record) failed only because their rows still stood in `signoff/pending`
 while nothing under them failed any more; those rows are now removed. Three
 checks stay open, with their figures in `signoff/pending`:
 
-- slack: setup at ss misses by 1.265 ns (243 endpoints), behind a buffer
-  chain that repair strung along a 120-load net; hold misses by 0.029 ns at
+- slack: setup at ss misses by 1.265 ns (243 endpoints), behind a chain of
+  synthesis buffers on a register's 573 loads; hold misses by 0.029 ns at
   tt and 0.024 ns at ff on transmit-buffer scan inputs;
 - electrical: 4,484 pins over the slew limit and 498 over capacitance at ss;
 - clocks: 251 clock pins over 150 ps of slew at tt, most of them SRAM
@@ -34,18 +34,36 @@ checks stay open, with their figures in `signoff/pending`:
 
 Our own core clock tree check misses too (`make clock-tree`): insertion
 3.536 to 4.617 ns and skew 1.081 ns at ss, against 3.5 and 0.6, and the ring
-clock's skew is 0.952 ns at ss. Skew at tt and ff, the lane trees, the Gray
+clock's skew is 0.952 ns at ss. A third attempt at the core tree, on the
+routed database in run r3, made the skew 1.730 ns and is not kept. Skew at
+tt and ff, the lane trees, the Gray
 buses, scan shift, the four-state reset checks, utilization and the SRAM read
 report pass.
 
 The route of r2c is complete: no router violation after 17 passes, no
 antenna violation after three repair rounds, and sign-off's DRC and LVS are
-clean. The ECO stage that was to repair timing and slew on the extracted
-route stops in the router on wires it misreads as diagonal (DRT-1010) when it
-reads the routed database afresh, in four tries; the final database is
-therefore the route's ([record](runs/r2_second_pass.rst)). The repair round
-is to move into the route stage's own session, where three antenna rounds
-rerouted the routed database without that error.
+clean.
+
+After the release, run r3 ([record](runs/r3_eco.rst)) repaired r2c's routed
+database in ECO stages (`make eco`, `make eco-fix`), on parasitics that the
+stages extract with the kit's own rules as sign-off does; on r2c's route they
+read exactly sign-off's figures. The DRT-1010 stop of r2c's ECO is found and
+avoided: all nets it named hold a wire end with an explicit extension point,
+and such nets are now routed again from their guides. The synthesis buffer
+chains behind r2c's worst path are rebuilt as buffer trees. The second
+stage's database routed clean with no antenna violation, and sign-off read
+on it (clone of commit 8dc9528, stopped before DRC and LVS):
+
+- setup at ss -1.060 ns, 54 endpoints, TNS -27.38 ns (r2c -1.265 ns, 243
+  endpoints, -88.56 ns); hold met at every corner (r2c -0.029 ns at tt);
+- 126 pins over the slew limit and 17 over capacitance at ss (r2c 4,484 and
+  498);
+- but 157 nets without parasitics: the nets of the rebuilt trees, made before
+  the incremental global route started, got no guides and were never routed.
+  The third stage, meant to route them, left them all unrouted and stops on
+  its own check. Those figures are therefore optimistic, and the final
+  database is still the route's (`FINAL_SOURCE` in `flow/flow.mk`), so
+  `make signoff` gives release 1.0's figures.
 
 The RTL is frozen at commit 414806f (no file in `rtl/` has changed since).
 The design is 110,689 cells at synthesis; the statement of work estimated
@@ -104,9 +122,10 @@ given where it shows the change.
 | `make flow-place` | the same, then slew, capacitance and setup repair of the placement |
 | `make early` | sign-off's early check of the constraints and taps on the globally placed database |
 | `make check-floorplan` | holds the globally placed design to the floorplan and scan targets |
-| `make gds` | the rest of the flow: scan stitching, clock tree, global and detailed route with antenna rounds, the two ECO stages, fill, final database and GDS |
+| `make gds` | the rest of the flow: scan stitching, clock tree, global and detailed route with antenna rounds, fill, final database and GDS |
 | `make eco` | the first ECO stage on the routed database (`flow/eco.tcl`): parasitics extracted as sign-off extracts them, high-fanout chains rebuilt as trees, clock leaf and port-buffer fixes, timing and electrical repair, the changed nets routed again |
-| `make eco-fix` | the second ECO stage (`flow/eco_fix.tcl`): the read clocks made whole again and repair on the first stage's route; its database is the final one (`FINAL_SOURCE` in `flow/flow.mk`) |
+| `make eco-fix` | the second ECO stage (`flow/eco_fix.tcl`): the read clocks made whole again and repair on the first stage's route |
+| `make eco-route` | the third ECO stage (`flow/eco_route.tcl`), to route the nets that the first left without a wire; in run r3 it stops on its own check, with all 157 still unrouted. The ECO stages are not part of `make gds` (`FINAL_SOURCE` in `flow/flow.mk`) |
 | `make signoff` | `make gds`, then `signoff run signoff/bagnoli_venc.toml`, then our own checks, the SRAM read report and their failing twins; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the views for chip integration into `build/handoff/`, after `make signoff`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF and SDC per mode |
 | `make skew-netlist` | the lane skew run on the final netlist with the kit's cell models |
