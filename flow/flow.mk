@@ -159,12 +159,9 @@ $(FLOW_DIR)/eco_route.inputs: FORCE $(FLOW_DIR)/eco_fix.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_route.inputs
 	$(call run_stage,eco_route,$(OPENROAD) flow/eco_route.tcl)
 
-# Filler and the final database, netlist and DEF, from the route's database
-# The ECO stages are not in the chain to the GDS yet: in run r3 the first
-# one left the 157 nets of its chain trees without a wire, and the third,
-# which was to route them, did not (flow/eco_route.tcl stops on its own
-# check). FINAL_SOURCE=eco_fix takes the second stage's database.
-FINAL_SOURCE ?= route
+# Filler and the final database, netlist and DEF, from the last ECO stage's
+# database (FINAL_SOURCE=route takes the route's, as release 1.0 did)
+FINAL_SOURCE ?= eco_route
 $(FLOW_DIR)/final.inputs: FORCE $(FLOW_DIR)/$(FINAL_SOURCE).odb
 	$(call content_stamp,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/settings.tcl)
 
