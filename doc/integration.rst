@@ -15,7 +15,7 @@ still give run r1, the first full pass, whose detailed route was stopped
 after three iterations; they say so. Every table of measured figures names
 its run.
 
-Run r3, after release 1.0, changed the routed database by two ECO stages
+Run r3, after release 1.0, changed the routed database by three ECO stages
 (timing, slew and hold repair, clock leaf and port-buffer changes); the
 pins, the outline, the grid and the clock structure above the leaves are
 unchanged. Its sign-off figures are in the README and the record of r3.

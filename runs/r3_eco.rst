@@ -124,11 +124,17 @@ Tries
        at ss (TNS -27.4 ns), hold met at every corner, 126 slew and 17
        capacitance violations; but 157 nets without a wire (below)
    * - r3e
-     - ``flow/eco_route.tcl`` on r3d: each net without a wire marked for the
-       incremental global route and routed
+     - ``flow/eco_route.tcl`` of commit 205223f on r3d: each net without a
+       wire marked for the incremental global route and routed
      - the router took the 1,386 nets with extension points and none of the
-       157; the stage stops on its own check
+       157; the stage stopped on its own check
        (``157 nets are still without a wire``)
+   * - r3f
+     - ``flow/eco_route.tcl`` of commit d5b917a on r3d: a whole global route,
+       which gives every net a guide, then the router, which keeps the
+       wires it finds and routes the rest
+     - all 157 routed, no router violation, two antenna rounds (20 nets,
+       then 1) left none: the final database of r3
 
 Core clock tree, third attempt
 ------------------------------
@@ -261,22 +267,66 @@ third stage (r3e) marked each such net by disconnecting and connecting its
 first pin under a started incremental global route; that did not make the
 route take them either.
 
-Outcome
--------
+Routing the tree nets (r3f)
+---------------------------
 
-The final database stays the route's (``FINAL_SOURCE ?= route`` in
-``flow/flow.mk``), so ``make signoff`` gives release 1.0's figures of r2c.
-The ECO stages stay in the repository as make targets (``make eco``,
-``make eco-fix``, ``make eco-route``), outside the chain to the GDS.
+A whole global route was first tried by hand on ``eco_fix.odb``
+(``global_route -allow_congestion`` after the wires of the nets with
+extension points were removed, then ``detailed_route``): no net was left
+without a wire, the router converged to 0 violations, and 16 nets broke the
+antenna rule. ``flow/eco_route.tcl`` now does that, with the antenna rounds
+and a last extraction (``eco_route.log``):
+
+.. code-block:: text
+
+   157 nets without a wire to route
+   1386 nets with extension points lose their wires
+   0 antenna violations left
+   == open nets routed
+   slow     setup WNS  -1.159 TNS   -32.610  hold WNS   0.161 TNS    0.000
+   typical  setup WNS   2.011 TNS     0.000  hold WNS   0.054 TNS    0.000
+   fast     setup WNS   2.601 TNS     0.000  hold WNS   0.037 TNS    0.000
+   slew violations 150, capacitance violations 17
+   core_clk registers, open nets routed: 3.713 to 4.788 ns at the slow corner, skew 1.076 ns
+
+With the tree nets routed, setup at ss is 0.10 ns worse than r3d read
+without them. The core tree came about 0.17 ns later everywhere: the clock
+nets among the 1,386 with extension points were routed again from the new
+global route.
+
+Sign-off of r3f
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record JOBS=12`` ran in a clone of commit
+d5b917a, its ``build/flow`` linked to the development build, so that every
+stage was taken from its content stamp and only the final database, the GDS
+and the checks were made; our own checks ran beside it on the same database
+and parasitics. ``signoff run`` ended in ``SIGNOFF OPEN``, 26 checks passed
+(``runs/r3_signoff.txt``):
+
+- slack: setup at ss -1.1591 ns, 77 of 26,691 endpoints, TNS -32.61 ns,
+  the stage's own figure; hold met at every corner (+0.037 ns at ff,
+  +0.054 ns at tt); shift setup +1.272 ns;
+- electrical: 150 pins over slew at ss (worst 5.29 ns at antenna diodes
+  ANTENNA_968 and 969) and 17 over capacitance; at tt 9 and 5, at ff 5
+  and 2;
+- clocks: clock-pin slew at tt 244 ps at 165 of 12,483 pins; every port
+  register within its bound;
+- parasitics, routing, antennas, LVS, DRC, IR drop, equivalence, gate
+  simulation and crossings pass.
+
+Our own checks on it: ``make clock-tree`` fails as before (core_clk 3.713 to
+4.788 ns, skew 1.076 ns at ss; ring_clk 0.963 ns), and the Gray buses (worst
+1.682 ns, spread 1.106 ns at ss), the SRAM read report, scan shift, the
+four-state reset checks and utilization (47.40% final) pass.
 
 For the next run:
 
 - create the tree buffers and nets of the rebuilt chains after the
   incremental global route has started (the buffers of the old chains are
-  removed before it, which is what GRT-0703 needs), so that the route takes
-  the new nets as changed;
+  removed before it, which is what GRT-0703 needs), so that the first stage
+  routes them itself;
 - drop the read-clock split from ``flow/eco.tcl`` instead of undoing it in
   ``flow/eco_fix.tcl``;
-- a second repair round on the routed trees, since the worst path now runs
+- a further repair round on the routed trees, since the worst path runs
   through them.
-

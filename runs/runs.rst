@@ -97,15 +97,15 @@ figure.
      - `r2 <r2_second_pass.rst>`_
 
    * - r3
-     - 8dc9528 and 205223f, on r2c's route
-     - ECO stages on the routed database; sign-off of the second stage's
-       database stopped after 21 checks; final database stays the route's
-     - -1.060 (extracted; 54 endpoints; 157 tree nets unrouted, so optimistic)
-     - -27.38
-     - met at ss, tt and ff
-     - \-
-     - not run
-     - \-
+     - d5b917a (ECO stages on r2c's route)
+     - three ECO stages on the routed database, GDS and the whole sign-off
+       run (``SIGNOFF OPEN``, 26 passed)
+     - -1.159 (extracted; 77 endpoints)
+     - -32.61
+     - +0.037 (ff)
+     - 0 (global route); 0 router violations
+     - 0 (sign-off decks)
+     - 950,936 placed cells (47.40% with the macros)
      - `r3 <r3_eco.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
@@ -128,8 +128,10 @@ sign-off's summary lines (``r2c_signoff.txt``, with the pending rows' text
 cut), ``make clock-tree``, ``make gray-buses``, ``make sram-paths``,
 ``make skew-netlist`` and the list that ``make handoff`` writes.
 ``release_1.0_signoff.txt`` holds the summary lines of the release run.
-``r3_signoff_partial.txt`` holds the summary lines of r3's sign-off run on
-the second ECO stage's database, stopped after 21 checks.
+``r3_final.png`` is ``build/flow/final_gds.png`` of r3 from
+``make gds-image``. ``r3_signoff_partial.txt`` holds the summary lines of r3's sign-off run on
+the second ECO stage's database, stopped after 21 checks, and
+``r3_signoff.txt`` those of its whole run on the final database.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and
