@@ -253,6 +253,10 @@ records named in the README.
        copy on the gate's enable and test enable; free registers behind clock
        buffers at the same depth; two levels of clkbuf_16 clusters and root
        buffers at the middle of the core logic; early branches sized down.
+       On the routed database (run r4, ``flow/eco_final.tcl``) a clkbuf_16
+       at the roots' centre ends the trunk, which had left 1.13 ns of slew
+       at the 37 root inputs at ss. Skew is still over its limit (see
+       ``signoff/pending``, ``clock_tree``).
      - ``make clock-tree`` at ss, tt and ff; ``make gray-buses``.
    * - V3
      - The SRAM read-clock inverter (clkinv_4) drove ``clk1`` and 32
@@ -260,7 +264,12 @@ records named in the README.
        pins, port registers 1.458 ns from the mean.
      - high
      - A clkinv_16 beside the macro's ``clk1`` pin, as a leaf of its own
-       behind a gate copy or buffer that drives it alone.
+       behind a gate copy or buffer that drives it alone. On the routed
+       database (run r4, ``flow/eco_final.tcl``) the inverter drives one
+       clkbuf_8 per group of at most 8 of its sinks within 130 um, ``clk1``
+       among them, and takes the input of the leaf buffer that drove it
+       alone, so that the branch keeps its number of stages: r3 had 164
+       register clock pins over 150 ps at tt behind the inverters, r4a none.
      - Sign-off clock slew and port-register skew; ``make clock-tree`` clock-pin
        slew at tt; SRAM read report at ss and ff.
    * - V4

@@ -107,6 +107,30 @@ figure.
      - 0 (sign-off decks)
      - 950,936 placed cells (47.40% with the macros)
      - `r3 <r3_eco.rst>`_
+   * - r4a
+     - 42e6b0e (fourth ECO stage on r3's route)
+     - trunk end, read-clock buffers and two repair rounds on the routed
+       database, GDS and the whole sign-off run (``SIGNOFF OPEN``, 26
+       passed)
+     - -0.225 (extracted; 18 endpoints)
+     - -1.643
+     - +0.058 (ff)
+     - 0 router violations
+     - 0 (sign-off decks)
+     - 952,211 placed cells (47.42% with the macros)
+     - `r4 <r4_eco_final.rst>`_
+   * - r4b to r4f
+     - 42e6b0e and a22dca9, each from a copy of its script
+     - tries of the fourth ECO stage, not signed off and not kept: r4b
+       without the trunk end, r4c and r4d stopped on signal 11 in the
+       antenna repair, r4e and r4f with repair margins
+     - stage's own figures, in the record
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r4 <r4_eco_final.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
 (``build/flow/synth_cells.txt`` and ``build/flow/place_*_slack.txt``, written
@@ -132,6 +156,11 @@ cut), ``make clock-tree``, ``make gray-buses``, ``make sram-paths``,
 ``make gds-image``. ``r3_signoff_partial.txt`` holds the summary lines of r3's sign-off run on
 the second ECO stage's database, stopped after 21 checks, and
 ``r3_signoff.txt`` those of its whole run on the final database.
+``r4a_final.png`` is ``build/flow/final_gds.png`` of r4a from
+``make gds-image``; ``r4a_signoff.txt`` holds the summary lines of r4a's
+sign-off run (pending rows' text cut), and ``r4a_own_checks.txt`` the
+tables of ``make clock-tree`` (func mode), ``make gray-buses`` (one line
+per bus), ``make sram-paths`` and ``make utilization`` that followed it.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and
