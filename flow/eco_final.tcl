@@ -1,7 +1,8 @@
-# Fourth ECO stage on the routed database: the end of the core clock trunk,
-# the SRAM read clocks, and two rounds of timing and electrical repair, each
-# on parasitics extracted from the route before it, with the changed nets
-# routed again after each round
+# Fourth ECO stage on the routed database: antenna diodes left far from
+# their nets, the end of the core clock trunk, the SRAM read clocks, a
+# register above the ring tree's leaves, and three rounds of timing and
+# electrical repair, each on parasitics extracted from the route before it,
+# with the changed nets routed again after each round
 #
 # Run r3's sign-off of eco_route.odb (clone of d5b917a) read setup -1.159 ns
 # at ss, 150 slew and 17 capacitance violations at ss, and 165 register
@@ -11,7 +12,7 @@
 set eco_source eco_route
 source flow/eco_common.tcl
 # The router's result depends on the thread count, so it is pinned here
-set_thread_count 7
+set_thread_count 14
 
 # 1 rebuilds the trunk's end (below); 0 leaves the trunk as the tree stage
 # built it
@@ -107,6 +108,73 @@ proc finish_round {before round} {
     report_state $round
     report_clock_pin_slew $round
     report_check_types -max_slew -max_capacitance -violators -format end
+    report_checks -path_delay max -corner slow -group_path_count 10 -format end
+}
+
+# Antenna diodes left far from their nets
+# An antenna round puts a diode beside the input whose wire broke the rule.
+# When an ECO stage then moved or removed that input, the diode stayed on
+# the net: on r3's route ring_clk's port net kept ANTENNA_14 at (1620, 1560)
+# um, where the port buffer stood before flow/eco.tcl moved it beside its
+# pin, so the outside driver drove 1,300 um of wire (0.39 pF, 1.71 ns of
+# slew at the port buffer at ss). A diode more than 50 um from every other
+# pin of its net moves to the nearest of them, and legalization puts it
+# beside that pin. Removing such diodes instead was tried twice (r4c, r4d):
+# both times the antenna repair after round a's reroute stopped on signal 11
+# in grt::RepairAntennas::setDiodeLoc, at dbInst::getBBox.
+proc stranded_diodes {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$limit * $dbu}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match *__diode_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set diode [$inst findITerm DIODE]
+        set net [$diode getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$diode getAvgXY] found x y
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $other_x $other_y]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                set other_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set other_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $other_x $other_y]
+                }
+            }
+        }
+        if {$nearest eq "" || [lindex $nearest 0] <= $limit} {
+            continue
+        }
+        lassign $nearest distance other_x other_y
+        # Inside the core, for a pin on the die's edge
+        set core [$block getCoreArea]
+        set other_x [expr {min(max($other_x, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
+        set other_y [expr {min(max($other_y, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
+        puts [format "stranded diode %s on %s, %.0f um from its net's nearest pin, moves to (%.1f, %.1f) um" \
+            [$inst getName] [$net getName] [expr {$distance / double($dbu)}] \
+            [expr {$other_x / double($dbu)}] [expr {$other_y / double($dbu)}]]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $other_x $other_y
+        incr moved
+    }
+    puts "$moved stranded diodes moved beside their nets' pins"
 }
 
 report_clock_pin_slew $eco_source
@@ -118,6 +186,8 @@ set_routing_layers -signal $signal_layers -clock met2-met4
 # The edits come after the incremental global route starts, so that it takes
 # every net they make or change as one to route (flow/eco_route.tcl)
 global_route -start_incremental -allow_congestion
+
+stranded_diodes 50
 
 # Trunk end
 # The trunk's clkbuf_16 beside the south pin drives about 1,040 um of wire
@@ -174,14 +244,60 @@ foreach inst [$block getInsts] {
 }
 puts "read clocks: $branches clkbuf_8 behind the inverters, $removed_leaves leaf buffers removed"
 
+# Registers above the leaves
+# The tree builder hung u_ring_node/line_data[62]_reg on a second-level net
+# of ring_clk beside ten leaf buffers: on r3's route it was clocked 0.48 ns
+# before any other ring register at ss (3.151 ns, against 3.627 to 4.114)
+# and had 232 ps of slew at tt. A register on a net that also drives leaf
+# buffers of the builder's trees moves to the nearest of those leaves.
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaves {}
+    set registers {}
+    foreach sink [sink_list $net] {
+        set inst [[lindex $sink 0] getInst]
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves [list $inst {*}[lrange $sink 1 2]]
+        } elseif {[[[lindex $sink 0] getMTerm] getName] eq "CLK"} {
+            lappend registers $sink
+        }
+    }
+    if {[llength $leaves] == 0} {
+        continue
+    }
+    foreach sink $registers {
+        lassign $sink iterm x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf inst leaf_x leaf_y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $inst $distance]
+            }
+        }
+        set target [[[lindex $best 0] findITerm X] getNet]
+        puts [format "%s moves from %s to %s, %.0f um away" [[$iterm getInst] getName] [$net getName] \
+            [$target getName] [expr {[lindex $best 1] / double($dbu)}]]
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+    }
+}
+puts "$moved registers moved from above the leaves"
+
 repair 0.1
 finish_round $before final_a
 
-# Round b: repair on round a's route
-set before [signatures]
-lock_cells
-global_route -start_incremental -allow_congestion
-repair 0.1
-finish_round $before final_b
+# Rounds b and c: repair on the route of the round before
+foreach round {final_b final_c} {
+    set before [signatures]
+    lock_cells
+    global_route -start_incremental -allow_congestion
+    repair 0.1
+    finish_round $before $round
+}
 
 write_db $flow_dir/eco_final.odb
