@@ -269,7 +269,8 @@ records named in the README.
        clkbuf_8 per group of at most 8 of its sinks within 130 um, ``clk1``
        among them, and takes the input of the leaf buffer that drove it
        alone, so that the branch keeps its number of stages: r3 had 164
-       register clock pins over 150 ps at tt behind the inverters, r4a none.
+       register clock pins over 150 ps at tt behind the inverters, r4a and
+       r4g none.
      - Sign-off clock slew and port-register skew; ``make clock-tree`` clock-pin
        slew at tt; SRAM read report at ss and ff.
    * - V4

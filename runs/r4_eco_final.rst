@@ -53,14 +53,15 @@ ss unless a line says otherwise):
 The stage
 ---------
 
-``flow/eco_final.tcl`` runs on ``eco_route.odb`` with seven threads,
-pinned, since the router's result follows the thread count. Within a
+``flow/eco_final.tcl`` runs on ``eco_route.odb`` with seven threads (r4g:
+14), pinned, since the router's result follows the thread count. Within a
 started incremental global route (so that every net the edits make or
 change is routed again):
 
-1. **Stranded antenna diodes** (r4c on). A diode more than 50 um from every
-   other pin of its net is removed; the antenna rounds after the reroute
-   put back those that the new wires need.
+1. **Stranded antenna diodes** (r4c to r4g). A diode more than 50 um from
+   every other pin of its net is removed (r4c, r4d) or moved beside the
+   nearest of them (r4e, r4g); the antenna rounds after the reroute add
+   those that the new wires need.
 2. **Trunk end.** A clkbuf_16 (``clock_trunk_end_0``) at the roots'
    centre drives the 37 root buffers, so that the trunk wire has that one
    input at its end.
@@ -69,8 +70,8 @@ change is routed again):
    clkbuf_8 at its centre. The clkbuf_4 leaf that drove the inverter alone
    is removed and the inverter takes its input, so that the branch keeps
    its number of stages.
-4. **Repair** with ``scan_en`` free: ``repair_design`` (from r4c with 20%
-   slew and capacitance margins), ``repair_timing -setup -setup_margin 0.1
+4. **Repair** with ``scan_en`` free: ``repair_design`` (in r4c to r4f with
+   20% slew and capacitance margins), ``repair_timing -setup -setup_margin 0.1
    -skip_buffer_removal``, ``repair_timing -hold -hold_margin 0.05``.
 5. Legalization with the routed cells locked, the reroute of the changed
    nets and of those with extension points (``runs/r3_eco.rst``), up to
@@ -78,7 +79,9 @@ change is routed again):
    wire, and an extraction.
 
 Repair and reroute (steps 4 and 5) then run again on each round's own
-extraction: once more in r4a, twice more in r4c.
+extraction: once more in r4a and r4b, twice more in r4c to r4g. From r4d
+on, a register that the tree builder hung on a net above its leaf buffers
+moves to the nearest of those leaves.
 
 Tries
 -----
@@ -146,8 +149,10 @@ The 103 slew violations left are up to 0.37 ns over the 1.5 ns limit:
 input store and their diodes, and a tree net of the first stage.
 
 The stage stopped on its last line (``write_db``) with ``invalid command
-name "ts,"``: its script file had been edited while it ran, and the
-interpreter read the changed text. Its database after round b had already
+name "ts,"``: its script file had been edited while it ran (the first
+version of step 1 was added and taken out again), and ``ts,`` is a piece
+of a comment (as in ``starts,``), which points to the interpreter reading
+the edited file. Its database after round b had already
 been written by the round's extraction (``eco_final_b.odb``), with nothing
 changed after it, and sign-off of r4a took that file as ``eco_final.odb``.
 From then on each try ran from a copy of its script.
@@ -172,7 +177,8 @@ and slack, clocks and electrical open. It read the stage's figures exactly:
   ``dout1`` pins of ``u_slice1``'s line buffer macro (31.3 fF against
   27.56 at tt);
 - DRC, LVS, routing (0 router violations), antennas, parasitics, IR drop
-  (0.348% VPWR), power (132.7 mW) and the rest passed; utilization 48.53%.
+  (0.348% VPWR), power (132.7 mW) and the rest passed; sign-off's
+  utilization figure 48.53% (``make utilization``: 47.42%).
 
 ``line_data[62]_reg`` hangs on a second-level net of the ring tree
 (``clknet_2_2_0_clock_port_ring_clk_out``) beside ten leaf buffers and a
@@ -211,6 +217,10 @@ r4d and r4f differ from it as the table says.
    * - r4f
      - r4e without the diode step, run beside it
      - see below
+   * - r4g
+     - r4a with the diode step and the ring register from r4e, no margins,
+       three rounds (commit c8f820f)
+     - setup -0.018 ns at ss; signed off below; the current build
 
 The stranded diodes were 40, on 22 nets; the farthest were ``ANTENNA_14``
 on ``ring_clk`` (1,353 um), the four lane clock ports' diodes (185 to
@@ -229,8 +239,95 @@ capacitance violations, and 5 register clock pins over 150 ps at tt; r4f
 test enable behind a repair buffer (``load_slew2061``). Round b of r4f
 read -1.366 ns (TNS -2.06 ns), 189 and 11. r4a, without the margins, had
 read -2.130 ns and 137 after round a and -0.225 ns and 103 after round b.
-The flow therefore keeps r4a's stage (commit 42e6b0e); the diode step and
-the move of the ring register, which were not signed off, stay in commit
-a22dca9.
+r4e was stopped in its round b and r4f in its round c, to give the machine
+to r4g. The margins are left out from then on.
 
-RESULTS_EF
+r4g
+---
+
+r4g is r4a's stage with the steps that r4e showed to run: the stranded
+diodes moved beside their nets' nearest pins, the ring register moved to
+its nearest leaf, and a third round; repair without margins, as in r4a, on
+14 threads (commit c8f820f). From ``eco_final.log``:
+
+.. code-block:: text
+
+   40 stranded diodes moved beside their nets' pins
+   trunk end: 37 root buffers behind clock_trunk_end_0 at (1623.9, 1063.8) um
+   read clocks: 67 clkbuf_8 behind the inverters, 8 leaf buffers removed
+   u_ring_node/line_data\[62\]_reg moves from clknet_2_2_0_clock_port_ring_clk_out to clknet_leaf_26_clock_port_ring_clk_out, 222 um away
+   round final_a: 407 changed nets and 1344 nets with extension points to route again
+   round final_b: 115 changed nets and 1368 nets with extension points to route again
+   round final_c: 66 changed nets and 1367 nets with extension points to route again
+
+Setup repair went from -0.752 to +0.044 ns in round a (87 cells resized,
+one cloned), from -0.311 to -0.123 ns in round b (24 resized) and from
+-0.143 to +0.058 ns in round c (18 resized), each on the parasitics it
+had; every reroute converged to 0 violations and one antenna round (7, 1
+and 1 violations) left none. After each round's own extraction:
+
+.. code-block:: text
+
+   round     setup WNS / TNS at ss   hold WNS at ff   slew / capacitance pins   core skew at ss
+   final_a   -2.067 / -24.593        0.058            140 / 15                  1.104 (3.551 to 4.655)
+   final_b   -0.143 / -0.378         0.058            104 / 13                  1.105 (3.552 to 4.656)
+   final_c   -0.018 / -0.030         0.058            121 / 13                  1.106 (3.551 to 4.657)
+
+No core register clock pin is over 150 ps at tt after any round.
+
+Round c's ``repair_design`` read 11 slew and 19 capacitance violations
+(nets) and changed nothing for them; setup repair printed
+``RSZ-0075 makeBufferedNet failed`` for the drivers it could not rebuffer,
+``later_reg`` among them. The pins still over the slew limit at ss are on
+the same nets in r4a and in each round: the first-level tree buffers
+behind ``history_match``'s ``later_reg`` (``eco_tree2_7`` to ``_9``, up to
+1.87 ns), nets of the input store with their diodes (up to 1.73 ns), a
+net of ``u_slice0``'s substream FIFO (1.61 ns), and new diodes that each
+round's antenna repair adds to a net; the capacitance violations are
+registers of the input store's bank 1 and SRAM ``dout1`` pins, up to
+0.01 pF over.
+
+Sign-off of r4g
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record JOBS=14`` in a clone of commit
+c8f820f, its ``build/flow`` a copy of the development build's stages with
+r4g's ``eco_final.odb``, ended in ``SIGNOFF FAIL`` with 26 checks passed,
+slack and electrical open, and clocks failed on one item alone: ``nothing
+fails under the pending row bagnoli_venc:clocks: remove the row``. Its 40
+other items passed, and the row was removed (commit 45d30c7). It read the
+stage's figures again:
+
+- slack: setup at ss -0.018314 ns, 2 of 26,691 endpoints, TNS -0.030 ns,
+  from ``later_reg`` to ``match_shared[15]`` of slice 0's
+  ``history_match``; hold +0.058 ns at ff, +0.132 at tt, +0.308 at ss;
+  shift setup +1.273 ns;
+- clocks: the worst register clock pin at tt 141.4 ps, none over 150;
+  core port registers 0.341 ns from the mean at ss, ring port registers
+  0.232 ns (r4a 0.684 ns: the ring clock's mean arrival at ss fell from
+  3.668 to 2.218 ns once ``ANTENNA_14`` left the port net);
+- electrical: at ss 121 pins over slew (worst 1.866 ns at
+  ``eco_tree2_7/A``) and 13 over capacitance (worst
+  ``u_input_store/u_bank1/rd_data[21]_reg/Q``, 360.1 fF against 341.5);
+  at tt no slew violation and 2 capacitance violations, at ff 1, at
+  ``dout1`` pins of ``u_slice1``'s line buffer macro (31.51 fF against
+  27.56 at tt);
+- DRC, LVS, routing, antennas, parasitics, IR drop (0.349% VPWR), power
+  (132.7 mW) and the rest passed.
+
+With the row removed, ``signoff run signoff/bagnoli_venc.toml --only clocks
+--out build/signoff_clocks -j 4`` in the same clone, at commit 45d30c7,
+read ``PASS  clocks  40 of 40 items passed``; the other checks were not run
+again.
+
+Our own checks after it (``runs/r4g_own_checks.txt``): ``make clock-tree``
+reads core_clk at ss 3.551 to 4.657 ns, skew 1.106 ns (fails, as in r4a:
+3.575 to 4.670 ns, 1.094 ns), 0.592 ns at tt and 0.354 ns at ff, and one
+SRAM ``clk1`` pin at 164 ps at tt (``u_slice0/u_rate_buffer``); ring_clk
+2.077 to 2.577 ns, skew 0.500 ns at ss (r4a 0.964 ns), and the lanes 1.415
+to 1.521 ns (r4a up to 1.715 ns, before their port nets' stranded diodes
+moved), skew 0.031 to 0.087 ns. The Gray buses (worst 1.682 ns, spread
+1.106 ns), the SRAM read report (setup 2.997 ns or more at ss, hold
+6.783 ns or more and at most 0.103 ns late at ff), scan shift (16
+chains), the four-state reset checks and utilization (47.42%) pass, and
+each failing twin fails.

@@ -131,6 +131,18 @@ figure.
      - \-
      - \-
      - `r4 <r4_eco_final.rst>`_
+   * - r4g
+     - c8f820f (fourth ECO stage on r3's route)
+     - stranded diodes moved, trunk end, read-clock buffers, ring register
+       moved, three repair rounds; GDS and the whole sign-off run
+       (``SIGNOFF FAIL``, 26 passed; clocks failed only on its stale pending row)
+     - -0.018 (extracted; 2 endpoints)
+     - -0.030
+     - +0.058 (ff)
+     - 0 router violations
+     - 0 (sign-off decks)
+     - 952,276 placed cells (47.42% with the macros)
+     - `r4 <r4_eco_final.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
 (``build/flow/synth_cells.txt`` and ``build/flow/place_*_slack.txt``, written
@@ -161,6 +173,8 @@ the second ECO stage's database, stopped after 21 checks, and
 sign-off run (pending rows' text cut), and ``r4a_own_checks.txt`` the
 tables of ``make clock-tree`` (func mode), ``make gray-buses`` (one line
 per bus), ``make sram-paths`` and ``make utilization`` that followed it.
+``r4g_final.png``, ``r4g_signoff.txt`` and ``r4g_own_checks.txt`` are the
+same for run r4g, the current build.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and
