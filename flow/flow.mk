@@ -9,7 +9,7 @@ FLOW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(fo
 FLOW_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(FLOW_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco eco-fix eco-route eco-final final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco eco-fix eco-route eco-final eco-buffer final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -27,6 +27,7 @@ eco: $(FLOW_DIR)/eco.odb
 eco-fix: $(FLOW_DIR)/eco_fix.odb
 eco-route: $(FLOW_DIR)/eco_route.odb
 eco-final: $(FLOW_DIR)/eco_final.odb
+eco-buffer: $(FLOW_DIR)/eco_buffer.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 flow: gds
@@ -169,9 +170,18 @@ $(FLOW_DIR)/eco_final.inputs: FORCE $(FLOW_DIR)/eco_route.odb
 $(FLOW_DIR)/eco_final.odb: $(FLOW_DIR)/eco_final.inputs
 	$(call run_stage,eco_final,$(OPENROAD) flow/eco_final.tcl)
 
+# Buffers for the nets near their limits on the extraction, and for heavy
+# drivers on the worst setup paths, in rounds until none is left
+$(FLOW_DIR)/eco_buffer.inputs: FORCE $(FLOW_DIR)/eco_final.odb
+	$(call content_stamp,$(FLOW_DIR)/eco_final.odb flow/eco_buffer.tcl flow/eco_common.tcl flow/extract.tcl \
+		flow/settings.tcl $(wildcard flow/sdc/*.sdc))
+
+$(FLOW_DIR)/eco_buffer.odb: $(FLOW_DIR)/eco_buffer.inputs
+	$(call run_stage,eco_buffer,$(OPENROAD) flow/eco_buffer.tcl)
+
 # Filler and the final database, netlist and DEF, from the last ECO stage's
 # database (FINAL_SOURCE=route takes the route's, as release 1.0 did)
-FINAL_SOURCE ?= eco_final
+FINAL_SOURCE ?= eco_buffer
 $(FLOW_DIR)/final.inputs: FORCE $(FLOW_DIR)/$(FINAL_SOURCE).odb
 	$(call content_stamp,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/settings.tcl)
 
