@@ -270,7 +270,10 @@ records named in the README.
        among them, and takes the input of the leaf buffer that drove it
        alone, so that the branch keeps its number of stages: r3 had 164
        register clock pins over 150 ps at tt behind the inverters, r4a and
-       r4g none.
+       r4g none. In r4g one ``clk1`` pin, 95 um from the buffer it shared,
+       still had 164 ps at tt, so run r5 (``flow/eco_buffer.tcl``) gives
+       ``clk1`` a clkbuf_8 of its own beside the pin wherever the shared
+       buffer stands more than 20 um away (five macros).
      - Sign-off clock slew and port-register skew; ``make clock-tree`` clock-pin
        slew at tt; SRAM read report at ss and ff.
    * - V4

@@ -143,6 +143,32 @@ figure.
      - 0 (sign-off decks)
      - 952,276 placed cells (47.42% with the macros)
      - `r4 <r4_eco_final.rst>`_
+   * - r5a, r5b
+     - c0c694a's script in earlier forms, each from a copy
+     - tries of the fifth ECO stage, not kept: r5a buffered every net within
+       0.1 ns of its slew limit (496 buffers) and lost 6.6 ns to detours of
+       the new nets; r5b routed the detouring violators again and they kept
+       their detours
+     - -6.585 (r5a), +0.001 (r5b), stage's own
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r5 <r5_eco_buffer.rst>`_
+   * - r5c
+     - c0c694a (fifth ECO stage on r4g's route); sign-off from 868049a
+     - buffers on the 42 nets over their limits, later_reg behind a buf_16,
+       five ``clk1`` buffers, two rounds; GDS and two whole sign-off runs
+       (the first failed slack and electrical only on their stale pending
+       rows)
+     - +0.002 (extracted)
+     - 0.000
+     - +0.058 (ff)
+     - 0 router violations
+     - 0 (sign-off decks)
+     - 953,203 (47.43% with the macros)
+     - `r5 <r5_eco_buffer.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
 (``build/flow/synth_cells.txt`` and ``build/flow/place_*_slack.txt``, written
@@ -174,7 +200,8 @@ sign-off run (pending rows' text cut), and ``r4a_own_checks.txt`` the
 tables of ``make clock-tree`` (func mode), ``make gray-buses`` (one line
 per bus), ``make sram-paths`` and ``make utilization`` that followed it.
 ``r4g_final.png``, ``r4g_signoff.txt`` and ``r4g_own_checks.txt`` are the
-same for run r4g, the current build.
+same for run r4g, and ``r5c_final.png``, ``r5c_signoff.txt`` and
+``r5c_own_checks.txt`` for run r5c, the current build.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and
