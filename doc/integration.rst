@@ -15,12 +15,15 @@ still give run r1, the first full pass, whose detailed route was stopped
 after three iterations; they say so. Every table of measured figures names
 its run.
 
-Run r3, after release 1.0, changed the routed database by three ECO stages
-(timing, slew and hold repair, clock leaf and port-buffer changes); the
-pins, the outline, the grid and the clock structure above the leaves are
-unchanged. Its sign-off figures are in the README and the record of r3.
-The tables below were not measured again on r3; they give release 1.0's
-run r2c.
+Runs r3 to r5c, after release 1.0, changed the routed database by five ECO
+stages (timing, slew and hold repair, clock leaf and port-buffer changes, a
+buffer at the core trunk's end, clock buffers on the SRAM read clocks, and
+buffers on the nets over their limits); the pins, the outline and the grid
+are unchanged. Run r5c passes the sign-off command, though our own core
+clock tree check still misses at ss; its figures are in the README and the
+record of r5. The tables below were not measured again on those
+runs; they give release 1.0's run r2c, from which the release's views
+were built.
 
 Neighbors and pins
 ------------------
