@@ -201,7 +201,9 @@ tables of ``make clock-tree`` (func mode), ``make gray-buses`` (one line
 per bus), ``make sram-paths`` and ``make utilization`` that followed it.
 ``r4g_final.png``, ``r4g_signoff.txt`` and ``r4g_own_checks.txt`` are the
 same for run r4g, and ``r5c_final.png``, ``r5c_signoff.txt`` and
-``r5c_own_checks.txt`` for run r5c, the current build.
+``r5c_own_checks.txt`` for run r5c, the current build;
+``r5c_skew_netlist.txt`` and ``r5c_handoff.txt`` hold what
+``make skew-netlist`` and ``make handoff`` printed on r5c's database.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and

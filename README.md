@@ -37,6 +37,9 @@ that run.
 - A first sign-off run of the same database (clone of c0c694a) failed the
   slack and electrical checks only because their rows were still in
   `signoff/pending`; the rows were removed and the whole run repeated.
+- `make handoff` built the hand-off views from r5c's database in that
+  clone, and the pin order matches `flow/pin_order.cfg` on every edge
+  (`runs/r5c_handoff.txt`).
 
 Our own core clock tree check misses (`make clock-tree`): insertion 3.543
 to 4.666 ns and skew 1.123 ns at ss, against 3.5 and 0.6, with 0.589 ns at
@@ -79,7 +82,7 @@ are given where they show the change.
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r5c sign-off, goal |
-| last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r2c's final netlist, 8 seeds | `make skew` in CI; `make skew-netlist` on r2c's `final.v` |
+| last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r5c's final netlist, 8 seeds (r2c 5.62) | `make skew` in CI; `make skew-netlist` on r5c's `final.v` |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 106) | r5c sign-off (r1: 86.7% / 80%) |
 | coverage, lines / branches | 90% | 99.16% / 98.79% | r5c sign-off |
 | bench runs | at most 12, under 40 s | 12 runs, 11.1 s of simulation | `signoff run --only lock,design,bench,mutants,coverage` on the tree of b459799 |
