@@ -9,21 +9,23 @@ to place, clock, power and test the block. Ports and what is seen at them are
 specified in the interface description, and the design itself in the
 specification.
 
-Measured figures come from run r2c, the release 1.0 sign-off run, whose
-route is complete and clean. Tables that were not measured again on r2c
-still give run r1, the first full pass, whose detailed route was stopped
-after three iterations; they say so. Every table of measured figures names
-its run.
+Measured figures come from run r5c, the current build: release 1.0's
+route of run r2c, repaired by five ECO stages on the routed database
+(timing, slew and hold repair, clock leaf and port-buffer changes, a buffer
+at the core trunk's end, clock buffers on the SRAM read clocks, and buffers
+on the nets over their limits). The pins, the outline and the grid are
+those of release 1.0. Run r5c passes the sign-off command
+(``SIGNOFF PASS``), while our own core clock tree check still misses at ss
+(below). Every table of measured figures names its run; where a figure of
+release 1.0's run r2c or of run r1, the first full pass, is given beside
+it, it says so.
 
-Runs r3 to r5c, after release 1.0, changed the routed database by five ECO
-stages (timing, slew and hold repair, clock leaf and port-buffer changes, a
-buffer at the core trunk's end, clock buffers on the SRAM read clocks, and
-buffers on the nets over their limits); the pins, the outline and the grid
-are unchanged. Run r5c passes the sign-off command, though our own core
-clock tree check still misses at ss; its figures are in the README and the
-record of r5. The tables below were not measured again on those
-runs; they give release 1.0's run r2c, from which the release's views
-were built.
+Release 1.0 (run r2c, not signed off) remains the released version, and
+its hand-off views are r2c's. ``make handoff`` has also built the views of
+r5c (run r5's record), and those are the ones that match the tables below.
+Run r5c took its stages up to the route, and the first three ECO stages,
+from their content stamps rather than from one build out of an empty
+folder.
 
 Neighbors and pins
 ------------------
@@ -83,8 +85,9 @@ every domain. The insertion limits apply at the slow corner (ss, 1.60 V,
 The lane alignment adds a fixed latency. In the lane skew run, with random
 lane-clock phases and three words of skew, the aligned core word followed the
 last lane's word at the pins by at most 5.56 core cycles on the RTL
-(``make skew``, four seeds) and 5.62 on the final netlist of r2c
-(``make skew-netlist``, eight seeds), against the specified 8 cycles.
+(``make skew``, four seeds) and 5.62 on the final netlist of r5c
+(``make skew-netlist``, eight seeds; r2c's also read 5.62), against the
+specified 8 cycles.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -93,27 +96,32 @@ The table gives the clock arrival at the register clock pins of each domain,
 from the clock pin of the block, as ``make clock-tree`` measures it with
 sign-off's parasitics in ``func`` mode.
 
-.. table:: Insertion delay and skew, run r2c (ns)
+.. table:: Insertion delay and skew, run r5c (ns)
 
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
    clock            ss min   ss mean  ss max   ss skew  tt mean  tt skew  ff mean  ff skew
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
-   ``core_clk``     3.536    4.009    4.617    1.081    2.216    0.576    1.420    0.369
-   ``rxbyte_clk0``  1.565    1.602    1.624    0.060    0.897    0.034    0.604    0.023
-   ``rxbyte_clk1``  1.532    1.554    1.579    0.048    0.872    0.027    0.587    0.017
-   ``rxbyte_clk2``  1.545    1.560    1.577    0.032    0.879    0.019    0.590    0.014
-   ``rxbyte_clk3``  1.555    1.607    1.642    0.087    0.905    0.048    0.610    0.032
-   ``ring_clk``     2.381    3.096    3.333    0.952    1.707    0.531    1.092    0.337
+   ``core_clk``     3.543    4.069    4.666    1.123    2.241    0.589    1.455    0.353
+   ``rxbyte_clk0``  1.445    1.483    1.505    0.060    0.838    0.034    0.569    0.024
+   ``rxbyte_clk1``  1.415    1.436    1.461    0.046    0.811    0.026    0.550    0.017
+   ``rxbyte_clk2``  1.428    1.443    1.459    0.031    0.817    0.019    0.553    0.014
+   ``rxbyte_clk3``  1.434    1.487    1.521    0.087    0.840    0.049    0.570    0.033
+   ``ring_clk``     2.070    2.322    2.571    0.500    1.322    0.272    0.872    0.170
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
 
-The 16 SRAM clock pins on ``core_clk`` see 3.531 to 4.414 ns at ss. Run r2c
-misses both core limits at ss: insertion reaches 4.617 ns against 3.5 ns and
-skew is 1.081 ns against 0.6 ns. Core skew passes at tt (0.576 ns) and ff.
-The lane trees meet their limits at every corner, and the ring tree misses
-0.6 ns of skew at ss (0.952 ns). Run r1 had 5.068 to 7.090 ns and 2.022 ns of
-core skew at ss. The record of run r2 gives the cause: five buffer stages of
-0.5 to 1.7 ns each at ss, the slowest being root cells that balancing made
-small.
+The 16 SRAM clock pins on ``core_clk`` see 3.518 to 4.464 ns at ss. Run r5c
+misses both core limits at ss: insertion reaches 4.666 ns against 3.5 ns and
+skew is 1.123 ns against 0.6 ns (r2c: 4.617 and 1.081 ns). Core skew passes
+at tt (0.589 ns) and ff (0.353 ns). The lane trees meet their limits at every
+corner, and the ring tree now meets 0.6 ns of skew at ss (0.500 ns; r2c
+0.952 ns). Run r1 had 5.068 to 7.090 ns and 2.022 ns of core skew at ss. The
+record of run r2 gives the cause of the insertion delay: five buffer stages
+of 0.5 to 1.7 ns each at ss, the slowest being root cells that balancing made
+small. The record of run r4 gives that of the skew: by root branch, the
+registers' arrivals spread by up to 0.66 ns within a branch and the
+branches' latest arrivals by 0.73 ns, so balancing at the roots alone cannot
+reach 0.6 ns. The chip must allow for the core's insertion delay in its own
+balancing; the crossings need no phase relation.
 
 Balancing the MAC
 ~~~~~~~~~~~~~~~~~
@@ -121,47 +129,51 @@ Balancing the MAC
 The MAC stream budgets assume that the MAC's clock pins see ``core_clk`` at
 the mean arrival over all our ``core_clk`` registers, so the chip must balance
 the MAC's clock to that mean. The registers behind the ``mac_*`` ports sit
-close to it. They are the 34 output registers that drive ``mac_tx_data``,
-``mac_tx_last`` and ``mac_tx_valid`` (``mac_tx_keep`` is constant), and the 40
-registers that take ``mac_tx_ready`` and the low 32 bits of ``mac_ptp_time``.
+close to it. ``make port-report`` (``flow/report_ports.tcl``) finds them by
+their timed paths: the 74 registers that take ``mac_tx_ready`` and
+``mac_ptp_time``, among which are the 34 output registers that drive
+``mac_tx_data``, ``mac_tx_last`` and ``mac_tx_valid`` (``mac_tx_keep`` is
+constant).
 
-.. table:: core_clk arrival at the MAC port registers, run r1, not measured on r2c (ns)
+.. table:: core_clk arrival at the MAC port registers, run r5c, ``make port-report`` (ns)
 
    ======  ===============  =========  =========  =========  ======  ==================
    corner  mean over all    MAC ports  MAC ports  MAC ports  spread  output registers
            registers        min        mean       max                only, mean
    ======  ===============  =========  =========  =========  ======  ==================
-   ss      5.290            5.208      5.391      5.544      0.335   5.526
-   tt      2.951            2.932      3.018      3.093      0.161   3.081
-   ff      1.932            1.947      1.992      2.035      0.087   2.025
+   ss      4.069            3.880      4.201      4.290      0.410   4.271
+   tt      2.241            2.158      2.325      2.366      0.208   2.356
+   ff      1.455            1.413      1.498      1.517      0.104   1.511
    ======  ===============  =========  =========  =========  ======  ==================
 
-Each figure is midway between the early and late arrival, as sign-off
-reports clock arrival, so it is about 5% below the late figures of the
-insertion delay table. All are in ``func`` mode with sign-off's parasitics of
-r1, read from r1's final database. The first
+These are late arrivals of the rising edge, measured as ``make clock-tree``
+measures them, in ``func`` mode with sign-off's parasitics of r5c, one
+session a corner. Sign-off reports clock arrival midway between the early
+and late arrival: its mean for ``core_clk`` is 3.876 ns at ss, 2.134 ns at
+tt and 1.385 ns at ff, about 5% below the late means above. The first
 column is the reference that the SDC uses for the MAC budgets. If the chip
-balances the MAC to the mean of the MAC port registers instead, about 0.1 ns
-later at ss, that difference comes off the setup slack of ``mac_tx_ready``
-(0.196 ns at ss) and off the hold slack of the outputs (0.170 ns at ff).
+balances the MAC to the mean of the MAC port registers instead, 0.13 ns
+later at ss and 0.04 ns at ff, that difference comes off the setup slack of
+``mac_tx_ready`` (0.273 ns at ss) and off the hold slack of the outputs
+(0.197 ns at ff). Run r1's table, on a different tree, had 5.290 ns over all
+registers and 5.391 ns at the MAC ports at ss (midway figures).
 
-The MAC table was not measured again on r2c, whose tree is a different
-one, so the chip team must take the balance point from r2c's views. Sign-off
-holds every port register of ``core_clk`` (85 in ``func``, SRAM read-data
-registers among them) within 0.5 ns of their mean, and r2c meets it:
+Sign-off holds every port register of ``core_clk`` (85 in ``func``, SRAM
+read-data registers among them) within 0.5 ns of their mean, and r5c meets
+it:
 
-.. table:: core_clk port registers, run r2c sign-off (ns)
+.. table:: core_clk port registers, run r5c sign-off (ns)
 
    ======  ==============================  ===============  ===============================================
    corner  mean over the port registers    worst from mean  worst register
    ======  ==============================  ===============  ===============================================
-   ss      3.818                           0.344            ``u_input_store/entry_timestamp[38]_reg``
-   tt      2.110                           0.188            ``u_input_store/entry_timestamp[38]_reg``
-   ff      1.353                           0.112            ``u_talker/u_tx_buffer0/dout1_q[0]_reg``
+   ss      3.876                           0.341            ``u_slice1/u_rate_buffer/dout1_q[11]_reg``
+   tt      2.134                           0.152            ``u_input_store/entry_timestamp[38]_reg``
+   ff      1.385                           0.103            ``u_talker/u_tx_buffer0/dout1_q[0]_reg``
    ======  ==============================  ===============  ===============================================
 
-Run r1 missed that limit with 1.458 ns at ss, on
-``u_input_store/u_bank0/dout1_q[4]_reg``.
+Run r2c read 0.344 ns at ss and run r1 missed the limit with 1.458 ns at ss,
+on ``u_input_store/u_bank0/dout1_q[4]_reg``.
 
 Resets
 ------
@@ -225,30 +237,33 @@ The SDC loads the MAC outputs with 50 fF and every other output with 20 fF,
 and drives every input from a ``buf_4``. The resets are bounded at 6.4 ns from their pins to the
 synchronizers, like the crossings.
 
-The slack below is sign-off's, on its own extraction of r1; it was not
-read out again for r2c, whose worst setup and hold paths are inside the
-block (signoff/pending). Setup is taken at
-ss in ``func`` (in ``shift`` for the shift rows), and hold is the worst of
-the three corners.
+The slack below is from ``make port-report`` on r5c: the flow's SDC of each
+mode with sign-off's parasitics of r5c, read one corner and mode a session.
+Setup is taken at ss in ``func`` (in ``shift`` for the shift rows), and hold
+is the worst of the three corners.
 
-.. table:: Slack left at the ports, run r1 (ns)
+.. table:: Slack left at the ports, run r5c (ns)
 
    =================  =========  ================================  ======  =========================
    interface          setup      worst setup path                  hold    worst hold path
    =================  =========  ================================  ======  =========================
-   PPI inputs         9.262      ``ppi0_sync``                     0.996   ``ppi0_data[12]``, ff
-   MAC inputs         0.196      ``mac_tx_ready`` to               0.347   ``mac_ptp_time[11]``, tt
-                                 ``mac_tx_last`` register
-   MAC outputs        0.719      ``mac_tx_data[8]``                0.170   ``mac_tx_data[17]``, ff
-   ring inputs        20.265     ``ring_in_data[5]``               0.090   ``ring_in_valid``, ff
-   ring outputs       20.462     ``ring_out_data[2]``              0.447   ``ring_out_data[7]``, ff
-   scan in, func      1.281      ``scan_in[6]``                    0.188   ``scan_in[3]``, ff
-   scan in, shift     12.441     ``scan_in[6]``                    0.188   ``scan_in[3]``, ff
-   scan out, shift    24.641     ``scan_out[4]``                   0.572   ``scan_out[11]``, ff
+   PPI inputs         9.288      ``ppi3_valid[1]``                 0.994   ``ppi0_data[15]``, ff
+   MAC inputs         0.273      ``mac_tx_ready`` to               0.298   ``mac_ptp_time[9]``, tt
+                                 ``mac_tx_data[27]`` register
+   MAC outputs        0.882      ``mac_tx_data[23]``               0.197   ``mac_tx_data[16]``, ff
+   ring inputs        20.335     ``ring_in_data[5]``               0.372   ``ring_in_valid``, ff
+   ring outputs       20.216     ``ring_out_data[0]``              0.420   ``ring_out_data[3]``, ff
+   scan in, func      0.533      ``scan_in[10]``                   0.213   ``scan_in[3]``, ff
+   scan in, shift     11.693     ``scan_in[10]``                   0.213   ``scan_in[3]``, ff
+   scan out, shift    25.203     ``scan_out[4]``                   0.616   ``scan_out[11]``, ff
    =================  =========  ================================  ======  =========================
 
-Every port budget was met in r1. The MAC ready path has the least margin,
-0.196 ns at ss, because ready reaches the enables of the whole output stage.
+Every port budget is met in r5c, as in r1 (sign-off's figures on r1's
+extraction: 0.196 ns at ``mac_tx_ready``, 0.170 ns of hold at the MAC
+outputs). The MAC ready path has the least setup margin, 0.273 ns at ss,
+because ready reaches the enables of the whole output stage. The scan input
+in ``func`` has 0.533 ns, since a chain that begins with a falling-edge
+register captures half a cycle after the rising edge (Scan, below).
 ``scan_out`` is held low in ``func`` by an AND with ``scan_en``, so it has no
 functional path.
 
@@ -266,20 +281,21 @@ The specification allows a static drop of 3% of 1.8 V, 54 mV per rail, for
 the chip as a whole, and the block's drop adds to the chip's own. The chip
 therefore keeps what is left after the figures below.
 
-.. table:: Static IR drop, run r2c
+.. table:: Static IR drop, run r5c sign-off
 
    ======  ==============  ===================  ==================
    rail    block drop      share of 54 mV       left for the chip
    ======  ==============  ===================  ==================
-   VPWR    6.14 mV, 0.34%  11.4%                47.9 mV
-   VGND    5.98 mV, 0.33%  11.1%                48.0 mV
+   VPWR    6.28 mV, 0.35%  11.6%                47.7 mV
+   VGND    6.11 mV, 0.34%  11.3%                47.9 mV
    ======  ==============  ===================  ==================
 
-Sign-off computed the drop at the workload's power of 130.8 mW at the typical
-corner, with every pin shape as an ideal supply (r1: 132.9 mW, of which
-52.1 mW in the macros and 32.2 mW in the clock trees). The worst point is a clock buffer in the middle of
-the core. If the chip feeds only some of the straps, the drop must be
-measured again.
+Sign-off computed the drop at the workload's power of 132.7 mW at the typical
+corner, of which 52.1 mW in the macros and 30.9 mW in the clock trees, with
+every pin shape as an ideal supply (r2c: 130.8 mW, 6.14 mV). The worst
+points are the clock root buffers in the middle of the core (about 1,628 um
+east and 1,069 um north of the die's corner). If the chip feeds only some of
+the straps, the drop must be measured again.
 
 Scan
 ----
@@ -289,7 +305,7 @@ open, the reset synchronizers are bypassed and the resets must be held high.
 All six clocks run at 20 MHz (50 ns). Each chain has one clock, and its ports
 are ``scan_in[n]`` and ``scan_out[n]`` on the south edge.
 
-.. table:: Scan chains, run r2c (``make scan-shift``, all 16 pass)
+.. table:: Scan chains, run r5c (``make scan-shift``, all 16 pass)
 
    ==========  ===================================  ==================  ========================
    chains      clock                                flops per chain     ports
@@ -340,28 +356,29 @@ it:
 - the clock arrival at the macros' clock pins
 - the input transition on the macro inputs, held to 0.5 ns (the view's own
   default limit) by a run-time copy of the view, because no cell meets its
-  0.04 ns pin limit, and driven from a buffer beside each pin; run r2c still
-  has slew misses at those buffers' inputs (signoff/pending)
+  0.04 ns pin limit, and driven from a buffer beside each pin; in run r5c
+  no pin is over its slew limit at any corner (r2c had misses at those
+  buffers' inputs)
 - the macro power in the IR drop analysis, where 2.5 mW per macro is assumed
 
-.. table:: SRAM read paths at ss, run r2c (estimates, typical-only view)
+.. table:: SRAM read paths at ss, run r5c (estimates, typical-only view)
 
    ===========================  ====================  ======================
    macro                        address to ``clk1``   ``dout1`` to register
    ===========================  ====================  ======================
-   ``u_input_store/u_bank0``    3.218 ns              4.655 ns
-   ``u_input_store/u_bank1``    3.606 ns              4.580 ns
-   ``u_slice0/u_line_buffer``   4.143 ns              4.497 ns
-   ``u_slice0/u_rate_buffer``   3.071 ns              4.401 ns
-   ``u_slice1/u_line_buffer``   3.968 ns              3.973 ns
-   ``u_slice1/u_rate_buffer``   2.994 ns              4.242 ns
-   ``u_talker/u_tx_buffer0``    3.339 ns              4.602 ns
-   ``u_talker/u_tx_buffer1``    3.849 ns              4.047 ns
+   ``u_input_store/u_bank0``    3.199 ns              4.399 ns
+   ``u_input_store/u_bank1``    3.600 ns              4.502 ns
+   ``u_slice0/u_line_buffer``   4.157 ns              4.407 ns
+   ``u_slice0/u_rate_buffer``   3.098 ns              4.372 ns
+   ``u_slice1/u_line_buffer``   3.944 ns              3.871 ns
+   ``u_slice1/u_rate_buffer``   2.997 ns              4.079 ns
+   ``u_talker/u_tx_buffer0``    3.316 ns              4.263 ns
+   ``u_talker/u_tx_buffer1``    3.691 ns              3.916 ns
    ===========================  ====================  ======================
 
 The figures are slacks (``make sram-paths``). At ff the hold slack of
-``dout1`` into its capture registers is 6.728 ns or more, and the capture
-clock comes at most 0.070 ns after ``clk1`` (limit 0.3 ns, under the view's
+``dout1`` into its capture registers is 6.740 ns or more, and the capture
+clock comes at most 0.095 ns after ``clk1`` (limit 0.3 ns, under the view's
 smallest ``dout1`` delay of 0.339 ns, since the view has no arc for a change
 of ``dout1`` at the rising edge of ``clk1``). A real slow-corner view would
 be slower. The kit's older 32x256 macro, which has one, reads thirteen times
@@ -373,39 +390,43 @@ after the falling edge of ``clk1``.
 What was run
 ------------
 
-.. table:: Checks on run r2c
+.. table:: Checks on run r5c
 
    ==============================  =============================================  ========
    check                           result                                         verdict
    ==============================  =============================================  ========
-   ``signoff run``, all checks     ``SIGNOFF FAIL``, open items in                fail
-                                   signoff/pending
-   setup at ss, ``func``           -1.265 ns, 243 endpoints                       fail
-   hold at tt and ff               -0.029 ns (tt), -0.024 ns (ff)                 fail
-   slew and capacitance at ss      4,484 and 498 pins over                        fail
+   ``signoff run``, all checks     ``SIGNOFF PASS``, 29 checks passed             pass
+   setup at ss, ``func``           +0.002 ns                                      pass
+   hold at every corner            +0.058 ns at ff, +0.101 ns at tt               pass
+   slew and capacitance            no pin over at any corner                      pass
    routing, DRC, LVS, antennas     clean                                          pass
-   port skew                       0.344 ns at ss (limit 0.5)                     pass
-   clock-pin slew at tt            232 ps, 251 pins (limit 150)                   fail
-   static IR drop                  6.14 mV, 0.34%                                 pass
-   ``make clock-tree``             ``core_clk`` insertion and skew at ss, and     fail
-                                   ``ring_clk`` skew at ss, over their limits
-   ``make gray-buses``             worst 1.683 ns, spread 1.095 ns at ss          pass
+   port skew                       0.341 ns at ss (limit 0.5)                     pass
+   clock-pin slew at tt            141 ps (limit 150)                             pass
+   static IR drop                  6.28 mV, 0.35%                                 pass
+   ``make clock-tree``             ``core_clk`` insertion (4.666 ns) and skew     fail
+                                   (1.123 ns) at ss over their limits
+   ``make gray-buses``             worst 1.682 ns, spread 1.108 ns at ss          pass
    ``make scan-shift``             16 chains, 12,319 flops                        pass
    ``make reset-xcheck``           RTL and final netlist                          pass
    ``make skew``                   5.56 core cycles at worst, RTL                 pass
    ``make skew-netlist``           5.62 core cycles at worst, final netlist       pass
+   ``make sram-paths``             8 wrappers, estimates on the typical view      pass
+   ``make port-report``            every port budget met, least 0.273 ns (setup)  report
+                                   and 0.197 ns (hold)
    ==============================  =============================================  ========
 
-The netlist lane skew run simulates r2c's routed netlist in Icarus with the
+The netlist lane skew run simulates r5c's routed netlist in Icarus with the
 PDK's cell models and no cell delays. It measures from each lane word at the
 pins to the Q pins of the aligner's output register. It shows that the
 function and the latency survive synthesis, scan insertion and layout, but
 not the effect of the clock trees' delays, which the crossing constraints and
 ``make gray-buses`` cover.
 
-The block is not signed off. The route of r2c is clean, but no repair ran on
-its extracted parasitics, so setup, hold, slew and capacitance miss, and the
-core clock tree misses its insertion and skew limits at ss. Nothing has been
-checked against a slow or fast view of the macros in use, since the kit has
-none, and dynamic IR drop has not been analysed. The hand-off views of r2c
+The block is not signed off. The sign-off command passes on r5c, but our own
+core clock tree check misses its insertion and skew limits at ss, after four
+attempts at the tree (signoff/pending), and r5c's sign-off run took the
+flow's stages from their content stamps rather than building them again from
+an empty folder. Nothing has been checked against a slow or fast view of the
+macros in use, since the kit has none, and dynamic IR drop has not been
+analysed. The hand-off views of r2c (release 1.0) and of r5c
 (``make handoff``) have been written but not read into a chip-level run.

@@ -14,7 +14,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/bagnoli_venc.gds $(HANDOFF_ABSTRACT) $(HANDOFF_P
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bagnoli_venc_$(corner).lib $(HANDOFF_DIR)/bagnoli_venc_$(corner).spef \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bagnoli_venc_$(mode)_$(corner).sdc))
 
-.PHONY: handoff handoff-pin-orders
+.PHONY: handoff handoff-pin-orders port-report
 
 handoff: $(HANDOFF_VIEWS)
 	@tclsh flow/handoff_list.tcl $(HANDOFF_DIR) $(HANDOFF_FLOW) $(HANDOFF_PARASITICS)
@@ -75,3 +75,12 @@ $(HANDOFF_PIN_ORDERS) &: $(HANDOFF_FLOW)/final.odb flow/pin_orders.tcl flow/pin_
 	$(call handoff_step,pin_orders,DATABASE=$(HANDOFF_FLOW)/final.odb OUTPUT_DIR=$(HANDOFF_DIR) \
 		$(HANDOFF_OPENROAD) flow/pin_orders.tcl,$(HANDOFF_PIN_ORDERS))
 	@grep -E "^(west|east|north|south) |^pin order" $(HANDOFF_DIR)/logs/pin_orders.log
+
+# Integration figures: core_clk arrival at the MAC port registers and the
+# slack left at each interface, from sign-off's layout and parasitics, one
+# session a corner and mode (doc/integration.rst); a report, not a check
+port-report: $(HANDOFF_LAYOUT) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef)
+	@mkdir -p $(HANDOFF_DIR)
+	@DATABASE=$(HANDOFF_LAYOUT) SPEF_DIR=$(HANDOFF_PARASITICS) openroad -no_init -no_splash -exit flow/report_ports.tcl \
+		> $(HANDOFF_DIR)/port_report.txt 2>&1 || (tail -30 $(HANDOFF_DIR)/port_report.txt; false)
+	@grep -E "^(mac_balance|port_slack|PORT REPORT)" $(HANDOFF_DIR)/port_report.txt

@@ -203,7 +203,9 @@ per bus), ``make sram-paths`` and ``make utilization`` that followed it.
 same for run r4g, and ``r5c_final.png``, ``r5c_signoff.txt`` and
 ``r5c_own_checks.txt`` for run r5c, the current build;
 ``r5c_skew_netlist.txt`` and ``r5c_handoff.txt`` hold what
-``make skew-netlist`` and ``make handoff`` printed on r5c's database.
+``make skew-netlist`` and ``make handoff`` printed on r5c's database, and
+``r5c_port_report.txt`` the lines of ``make port-report`` on it (the figures
+of the MAC balance and port slack tables of the integration notes).
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and

@@ -101,6 +101,7 @@ are given where they show the change.
 | port registers from the mean clock arrival | 0.5 ns (core), 1.2 ns (ring) | core_clk 0.341 ns at ss (r4a 0.346; r1 1.458, missed); ring_clk 0.232 ns (r4a 0.684) | r5c sign-off |
 | clock-pin slew, tt | 150 ps | 141.4 ps at registers, none over (r4a 231.9 ps at 1 pin, r3 244 ps at 165, r2c 232 ps at 251, r1 751 ps); 141 ps with the SRAM clock pins (r4g 164 ps at one `clk1`) | r5c sign-off; r5c, `make clock-tree` |
 | slew and capacitance, every corner | none over | none over; worst 1.499 ns of slew and 81.46 fF against 81.49 at ss (r4g 121 and 13 pins over at ss, 2 and 1 SRAM `dout1` pins at tt and ff; r3 150 and 17, r2c 4,484 and 498) | r5c sign-off |
+| port budgets, every interface | met | least setup 0.273 ns (`mac_tx_ready` at ss), least hold 0.197 ns (MAC outputs at ff); MAC port registers 0.13 ns after the mean of all core registers at ss (late arrivals) | r5c, `make port-report` (`runs/r5c_port_report.txt`) |
 | Gray bus delay and spread | 6.4 ns, 1.5 ns | worst 1.682 ns, spread 1.108 ns (ss) | r5c, `make gray-buses` |
 | SRAM read paths (estimates, typical-only view) | positive slack; capture clock at most 0.3 ns after `clk1` | setup slack 2.997 ns or more at ss; hold 6.740 ns or more and at most 0.095 ns late at ff | r5c, `make sram-paths` |
 | static IR drop | 3% per rail | 0.35% VPWR (6.28 mV), 0.34% VGND | r5c sign-off |
@@ -134,6 +135,7 @@ are given where they show the change.
 | `make own-checks` | our own checks on the final database: scan shift, four-state reset (RTL and netlist), clock trees, Gray buses, utilization |
 | `make own-checks-bad` | each own check on a deliberately bad design, passing only if the check fails |
 | `make sram-paths` | the SRAM read paths on sign-off's parasitics: setup at ss, and at ff the hold of the read data and how late the capture clock comes after `clk1` (review findings R7, V3, C3); `make sram-paths-bad` must fail on a late capture clock |
+| `make port-report` | for the integration notes, after `make signoff`: `core_clk` arrival at the MAC port registers against all registers, and the worst setup and hold slack of each interface's ports, one session a corner and mode, into `build/handoff/port_report.txt` |
 | `make pin-orders` | the pin order of each edge for the neighbours, from the final database, in `build/handoff/pin_order_<edge>.txt` |
 | `.ci/run` | what CI runs on every landing: cases, `make test`, the flow through global placement and its checks |
 
