@@ -1,8 +1,4 @@
-# Integration figures of the routed block: core_clk arrival at the MAC port
-# registers, and the slack left at each interface's ports
-# openroad -no_init -exit flow/report_ports.tcl, with DATABASE and SPEF_DIR set.
-# This is a report for the integration notes, not a check: it prints figures
-# and fails only when it cannot measure one.
+# MAC port register arrivals and interface slack for the integration notes: openroad -no_init -exit flow/report_ports.tcl, with DATABASE and SPEF_DIR set
 
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set modes {func shift}
