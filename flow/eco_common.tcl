@@ -12,6 +12,14 @@ set corner_libs(typical) sky130_fd_sc_hd__tt_025C_1v80.lib
 source flow/settings.tcl
 set_thread_count 12
 read_db $flow_dir/$eco_source.odb
+
+# Congestion report of every global route in the session
+# The global router keeps a pointer to the report's name after the command
+# that gave it returns, and a later incremental route writes its markers
+# through it. Run r6 stopped on ODB-0269 when that memory held a net's name,
+# so every global route of a stage names the report through this one
+# variable, whose value lives as long as the session.
+set congestion_report $flow_dir/congestion_from_$eco_source.rpt
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints func
@@ -178,7 +186,7 @@ proc reroute {before round} {
         }
     }
     puts "round $round: $changed changed nets and $unreadable nets with extension points to route again"
-    global_route -end_incremental -allow_congestion -congestion_report_file $::flow_dir/eco_${round}_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::congestion_report
     set options [list -output_drc $::flow_dir/eco_${round}_drc.rpt -verbose 1]
     detailed_route {*}$options
     set antenna_round 0

@@ -70,7 +70,7 @@ proc route_unrouted {round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -allow_congestion -congestion_report_file $::flow_dir/eco_${round}_whole_congestion.rpt
+    global_route -allow_congestion -congestion_report_file $::congestion_report
     set options [list -output_drc $::flow_dir/eco_${round}_whole_drc.rpt -verbose 1]
     detailed_route {*}$options
     set antenna_round 0

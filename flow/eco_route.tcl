@@ -36,7 +36,7 @@ foreach net [$block getNets] {
 puts "$unreadable nets with extension points lose their wires"
 
 set_routing_layers -signal $signal_layers -clock met2-met4
-global_route -allow_congestion -congestion_report_file $flow_dir/eco_route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion_report
 set options [list -output_drc $flow_dir/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$options
 set antenna_round 0
