@@ -25,7 +25,8 @@ its hand-off views are r2c's. ``make handoff`` has also built the views of
 r5c (run r5's record), and those are the ones that match the tables below.
 Run r5c took its stages up to the route, and the first three ECO stages,
 from their content stamps rather than from one build out of an empty
-folder.
+folder. That rebuild (run r6) has so far given the same databases stage by
+stage and has not ended.
 
 Neighbors and pins
 ------------------

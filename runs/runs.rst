@@ -169,6 +169,20 @@ figure.
      - 0 (sign-off decks)
      - 953,203 (47.43% with the macros)
      - `r5 <r5_eco_buffer.rst>`_
+   * - r6
+     - 02aae38 from an empty build folder, resumed at 0fe1952 from the
+       first ECO stage
+     - the whole flow again: synthesis to the third ECO stage byte for byte
+       r5c's databases; the fourth ECO stage stopped on ODB-0269 (router
+       fault, fixed in 0fe1952); still running when this table was
+       last written
+     - \-
+     - \-
+     - \-
+     - 0 (global route); 0 router violations
+     - \-
+     - \-
+     - `r6 <r6_clean_rebuild.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
 (``build/flow/synth_cells.txt`` and ``build/flow/place_*_slack.txt``, written

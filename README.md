@@ -27,6 +27,17 @@ the route, r3's three ECO stages, r4g's fourth and r5c's fifth), ended in
 `runs/signoff.csv` from it. No stage ran again from a clean checkout for
 that run.
 
+A rebuild from an empty build folder, run r6
+([record](runs/r6_clean_rebuild.rst)), is under way. From a fresh clone of
+commit 02aae38, every stage from synthesis through the third ECO stage gave
+byte for byte the database of r5c's chain, the 108-minute detailed route
+included. The fourth ECO stage then stopped on a fault of the global router
+(ODB-0269, a stale pointer to the congestion report's name); commit 0fe1952
+keeps that name alive for the whole session, and the run was resumed from
+the first ECO stage at that commit. When this commit landed, the first three
+ECO stages had run again and given the same databases, and the fourth was
+running. Until r6 ends, r5c's figures stand.
+
 - Setup at ss is met by 0.002 ns (r4g missed by 0.018 ns, r3 by 1.159 ns,
   r2c by 1.265 ns), on `history_match`'s compare cone in slice 1. Hold is
   met at every corner (+0.058 ns at ff).
@@ -107,7 +118,7 @@ are given where they show the change.
 | static IR drop | 3% per rail | 0.35% VPWR (6.28 mV), 0.34% VGND | r5c sign-off |
 | power, workload | | 132.7 mW at tt | r5c sign-off |
 | global route overflow | none | none | r2c `grt.log` |
-| router's first pass | a few thousand | 109,853 in 8.8 min (missed); the route then converges to 0 after 17 passes, 62 min | r2c `route.log` |
+| router's first pass | a few thousand | 109,853 in 8.8 min (missed); the route then converges to 0 after 17 passes, 62 min | r2c `route.log`; r6 repeated it exactly from an empty folder |
 | routing, DRC, LVS, antennas | clean | clean (r1: 17,882 router violations, 4,504 DRC markers, 1,050 LVS shorts, 197 antenna nets) | r5c sign-off |
 | CI time | about 20 minutes | 325 s, 7 passed | clone of commit a23e5bb, `.ci/run` with an empty HOME (the next commit changes only this row) |
 | scan shift through every chain | pass | pass, 16 chains | r5c, `make scan-shift` |
