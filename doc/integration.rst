@@ -25,8 +25,10 @@ its hand-off views are r2c's. ``make handoff`` has also built the views of
 r5c (run r5's record), and those are the ones that match the tables below.
 Run r5c took its stages up to the route, and the first three ECO stages,
 from their content stamps rather than from one build out of an empty
-folder. That rebuild (run r6) has so far given the same databases stage by
-stage and has not ended.
+folder. That rebuild, run r6, has since run every stage from an empty
+folder in a fresh clone and given r5c's databases byte for byte, the same
+``SIGNOFF PASS`` and the same own-check tables, so every r5c figure here is
+also r6's.
 
 Neighbors and pins
 ------------------
@@ -425,9 +427,8 @@ not the effect of the clock trees' delays, which the crossing constraints and
 
 The block is not signed off. The sign-off command passes on r5c, but our own
 core clock tree check misses its insertion and skew limits at ss, after four
-attempts at the tree (signoff/pending), and r5c's sign-off run took the
-flow's stages from their content stamps rather than building them again from
-an empty folder. Nothing has been checked against a slow or fast view of the
+attempts at the tree (signoff/pending); run r6 repeated this from an empty
+build folder. Nothing has been checked against a slow or fast view of the
 macros in use, since the kit has none, and dynamic IR drop has not been
 analysed. The hand-off views of r2c (release 1.0) and of r5c
 (``make handoff``) have been written but not read into a chip-level run.

@@ -115,11 +115,63 @@ Resumed at 0fe1952
      - 24
      - identical
    * - fourth (``eco_final``)
-     - running
-     - \-
+     - 35
+     - identical; it passed the incremental global route of its second
+       round where attempt 1 had stopped
+   * - fifth (``eco_buffer``), the final database
+     - 22
+     - identical, ``final.odb``, ``final.def`` and ``final.v`` too
+   * - GDS with the macros merged
+     - 0.4
+     - identical but for the date stamps of the library and its 498
+       structures (the GDS's records compared with those fields cleared)
+   * - sign-off command
+     - 37
+     - ``SIGNOFF PASS``, the same figures
+   * - our own checks, their bad twins, SRAM read report
+     - about 25
+     - the same tables
 
-When this record was last written the fourth ECO stage had started again
-(05:04 UTC). The fifth ECO stage, the final database, the GDS, the sign-off
-command and our own checks were still to run, so r6 has no sign-off figure
-yet. The fourth stage takes about 40 minutes, the fifth about 25 and the
-sign-off command with our own checks about 55.
+The sign-off command printed
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 983 s
+   PASS  electrical   19 of 19 items passed, 980 s
+   PASS  clocks       40 of 40 items passed, 1245 s
+   PASS  lvs          11 of 11 items passed, 1359 s
+   PASS  routing      6 of 6 items passed, 1567 s
+   PASS  drc          3 of 3 items passed, 2228 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bagnoli_venc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the ``runs/signoff.csv`` that ``--record`` wrote is the committed one
+byte for byte (setup +0.002176 ns, hold +0.058334 ns, 132.72 mW, cell area
+953,200 um2). Our own checks gave r5c's tables line for line (the lines that
+name a parasitics file or a build folder left out of the comparison): scan
+shift, the four-state reset checks on the RTL and the final netlist, Gray
+buses (worst 1.682 ns, spread 1.108 ns), utilization (45.02% and 47.43%)
+and the SRAM read report pass; every bad twin failed as it should. The
+clock tree check failed as in r5c and only there:
+
+.. code-block:: text
+
+   core_clk     registers  10657    3.543    4.069    4.666    1.123  FAIL skew, FAIL insertion
+   ring_clk     registers    362    2.070    2.322    2.571    0.500  ok
+   CLOCK TREE FAIL at ss_100C_1v60 func, ss_100C_1v60 shift
+
+so ``make signoff`` ended with status 1, which is the open row in
+``signoff/pending``.
+
+Outcome
+-------
+
+One ``make signoff`` from a clean checkout gives ``SIGNOFF PASS`` for
+``bagnoli_venc``, and every database, the netlists and the GDS are the
+ones r5c signed from. The run was made in two sittings: the stages through
+the route ran at 02aae38, and after the fix of 0fe1952 (an input of the
+five ECO stages only) ``make`` ran the ECO stages and everything after
+them again at 0fe1952 and then at 98987a6, whose later commits change no
+flow input. Each stage was judged by the content of its inputs, never by
+dates. The core clock tree check is the only miss; it stays open in
+``signoff/pending`` after four attempts.

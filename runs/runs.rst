@@ -172,16 +172,17 @@ figure.
    * - r6
      - 02aae38 from an empty build folder, resumed at 0fe1952 from the
        first ECO stage
-     - the whole flow again: synthesis to the third ECO stage byte for byte
-       r5c's databases; the fourth ECO stage stopped on ODB-0269 (router
-       fault, fixed in 0fe1952); still running when this table was
-       last written
-     - \-
-     - \-
-     - \-
+     - the whole flow again, synthesis to GDS, then the whole sign-off run
+       and our own checks; every database byte for byte r5c's (the GDS but
+       for its date stamps); the fourth ECO stage first stopped on ODB-0269
+       (router fault, fixed in 0fe1952); ``SIGNOFF PASS``, 29 passed; own
+       core clock tree check misses as in r5c
+     - +0.002 (extracted)
+     - 0.000
+     - +0.058 (ff)
      - 0 (global route); 0 router violations
-     - \-
-     - \-
+     - 0 (sign-off decks)
+     - 953,203 (47.43% with the macros)
      - `r6 <r6_clean_rebuild.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
@@ -220,6 +221,9 @@ same for run r4g, and ``r5c_final.png``, ``r5c_signoff.txt`` and
 ``make skew-netlist`` and ``make handoff`` printed on r5c's database, and
 ``r5c_port_report.txt`` the lines of ``make port-report`` on it (the figures
 of the MAC balance and port slack tables of the integration notes).
+``r6_signoff.txt`` holds the summary lines of r6's sign-off run, the
+verdict lines of our own checks and of their bad twins, and the SRAM read
+report's, as ``make signoff`` printed them.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and

@@ -15,28 +15,22 @@ red.
 
 ## Status
 
-Sign-off passes, but the block is **not signed off**: our own core clock
-tree check still misses at ss. The current build is run r5c
-([record](runs/r5_eco_buffer.rst)): release 1.0's route of run r2c,
-repaired by five ECO stages on the routed database (`make eco`,
-`make eco-fix`, `make eco-route`, `make eco-final`, `make eco-buffer`).
-`make signoff SIGNOFF_FLAGS=--record JOBS=14` in a clone of commit 868049a,
-with the flow's stages taken from their content stamps (r2c's stages up to
-the route, r3's three ECO stages, r4g's fourth and r5c's fifth), ended in
-`SIGNOFF PASS` with 29 checks passed, and sign-off's record check wrote
-`runs/signoff.csv` from it. No stage ran again from a clean checkout for
-that run.
-
-A rebuild from an empty build folder, run r6
-([record](runs/r6_clean_rebuild.rst)), is under way. From a fresh clone of
-commit 02aae38, every stage from synthesis through the third ECO stage gave
-byte for byte the database of r5c's chain, the 108-minute detailed route
-included. The fourth ECO stage then stopped on a fault of the global router
-(ODB-0269, a stale pointer to the congestion report's name); commit 0fe1952
-keeps that name alive for the whole session, and the run was resumed from
-the first ECO stage at that commit. When this commit landed, the first three
-ECO stages had run again and given the same databases, and the fourth was
-running. Until r6 ends, r5c's figures stand.
+Sign-off passes from a clean checkout, but the block is **not signed
+off**: our own core clock tree check still misses at ss. Run r6
+([record](runs/r6_clean_rebuild.rst)) built the whole flow from an empty
+build folder in a fresh clone (stages through the route at commit 02aae38,
+the five ECO stages and everything after them again at 0fe1952 and
+98987a6, after a fault of the global router stopped the fourth ECO stage):
+`make signoff SIGNOFF_FLAGS=--record JOBS=14` ended in `SIGNOFF PASS` with
+29 checks passed, and `--record` wrote `runs/signoff.csv` byte for byte as
+committed. Every database of r6, from synthesis to the final one, is byte
+for byte that of run r5c ([record](runs/r5_eco_buffer.rst)), which had
+taken its stages from content stamps built in other folders, and the GDS
+differs only in its date stamps. So r5c's figures below are r6's too:
+release 1.0's route of run r2c, repaired by five ECO stages on the routed
+database (`make eco`, `make eco-fix`, `make eco-route`, `make eco-final`,
+`make eco-buffer`). The only check that fails is our own core clock tree
+check, which `make signoff` reports with status 1.
 
 - Setup at ss is met by 0.002 ns (r4g missed by 0.018 ns, r3 by 1.159 ns,
   r2c by 1.265 ns), on `history_match`'s compare cone in slice 1. Hold is
@@ -86,7 +80,9 @@ Unless a row says otherwise, figures are from run r5c: a clone of commit
 stages taken from their content stamps (r2c's stages up to the route, r3's
 three ECO stages, r4g's fourth, then r5c's fifth), and our own checks on
 its database (sign-off's own extraction; ss 100 C 1.60 V, tt 25 C 1.80 V,
-ff -40 C 1.95 V). Runs r4g (commit c8f820f), r3 (commit d5b917a), r2c
+ff -40 C 1.95 V). Run r6, the whole flow from an empty build
+folder, gave the same databases and the same sign-off and own-check
+figures. Runs r4g (commit c8f820f), r3 (commit d5b917a), r2c
 (release 1.0, commit b48c009, again from 05d2fc4) and r1 (commit e4217cb)
 are given where they show the change.
 
