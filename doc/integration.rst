@@ -20,9 +20,11 @@ those of release 1.0. Run r5c passes the sign-off command
 release 1.0's run r2c or of run r1, the first full pass, is given beside
 it, it says so.
 
-Release 1.0 (run r2c, not signed off) remains the released version, and
-its hand-off views are r2c's. ``make handoff`` has also built the views of
-r5c (run r5's record), and those are the ones that match the tables below.
+Release 1.0.1 (not signed off, for the core clock tree below) is the
+released version. Its database is r5c's, built again by run r6, and its
+hand-off views are the ones ``make handoff`` writes from it; those match
+the tables below. It replaces release 1.0 (run r2c), whose RTL, pins,
+outline and power grid it keeps, so that release's views are superseded.
 Run r5c took its stages up to the route, and the first three ECO stages,
 from their content stamps rather than from one build out of an empty
 folder. That rebuild, run r6, has since run every stage from an empty

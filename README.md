@@ -11,7 +11,8 @@ sends two compressed-video packets a line to the Ethernet MAC. The block,
 
 The picture is met1 to met4 of the GDS of run r5c (see [runs](runs/runs.rst)),
 drawn by `flow/gds_image.py` (`make gds-image`), with the eight SRAM macros in
-red.
+red. It is the route of release 1.0.1: run r6 built the same GDS again from
+an empty build folder (the same records but for their date stamps).
 
 ## Status
 
@@ -64,14 +65,64 @@ sign-off's setup figure (-0.018314 ns), and on r5c's sign-off read the
 stage's +0.002 ns again. Earlier tries of the fourth and fifth stages are
 in their records.
 
-Release 1.0 (commit 05d2fc4, run r2c, `SIGNOFF OPEN` with 27 checks passed)
-stays the released version; `FINAL_SOURCE=route` (`flow/flow.mk`) builds its
-final database again.
-
 The RTL is frozen at commit 414806f (no file in `rtl/` has changed since).
 The design is 110,689 cells at synthesis; the statement of work estimated
 37,000, the plan was corrected to 111,000 after the first synthesis (each
 slice encoder is about 41,000 cells), and the locked ceiling is 222,000.
+
+## Release 1.0.1
+
+Release 1.0.1 is the design of the commit whose message starts with
+"Release 1.0.1". It replaces release 1.0 (commit 05d2fc4, run r2c,
+`SIGNOFF OPEN` with 27 checks passed): the RTL, the ports, the pin order,
+the outline and the power grid are release 1.0's, and the route is release
+1.0's repaired by the five ECO stages, so an integration set up for release
+1.0 holds; the views to use are release 1.0.1's. Its figures are those of
+run r6 above. The release run, `make signoff` from a clean clone of the
+release commit, and `make handoff` from the same clone are recorded in
+[runs](runs/runs.rst). `FINAL_SOURCE=route` (`flow/flow.mk`) still builds
+release 1.0's final database.
+
+Release 1.0.1 is **not signed off**, because our own core clock tree check
+misses at ss (above and in `signoff/pending`).
+
+Closed: the sign-off command (`SIGNOFF PASS`, 29 checks: lock, design,
+size, bench, structure, equivalence, coverage, mutants, gate simulation,
+crossings, placement, macros, grid, antennas, power, parasitics,
+electrical, corners, slack, constraints, clocks, exceptions, SDC, IR drop,
+LVS, routing, DRC, goals); our own scan shift, four-state reset (RTL and
+final netlist), lane and ring clock trees, clock-pin slew, Gray bus and
+utilization checks; the SRAM read report; the lane skew bound on the RTL
+and on the final netlist; the hand-off views.
+
+Open, each with its reason in the runs named:
+
+- The core clock tree: insertion up to 4.666 ns and skew 1.123 ns at ss
+  against 3.5 and 0.6 ns, after four attempts (`signoff/pending`,
+  `runs/r4_eco_final.rst`).
+- The router's first pass left 109,853 violations against the aim of a few
+  thousand (review finding V1); the route converged to none in 17 passes
+  all the same, and run r6 repeated it exactly (`runs/r2_second_pass.rst`).
+- Setup at ss is met by 0.002 ns only; any change of the route or of the
+  parasitics should be timed again before the views are used.
+- Mutants 2, 27 and 106 of sign-off's draw survive the bench. The reasons
+  given in `runs/t1_bench_mutants.rst` are arguments from the RTL, not
+  proofs, and a bench may not look inside the design.
+- The bench catches mutants 9 and 13 with one generated frame (picture
+  seed 147, the only one of 359 seeds tried whose flush order reaches
+  mutant 13's case); another frame may not.
+- A crossing FIFO whose pointer clear is shortened passes every bench run,
+  since zero-delay simulation cannot resolve a synchronizer a cycle late
+  (`runs/t1_bench_mutants.rst`).
+- SRAM timing and power rest on the kit's typical-only views and are
+  estimates; dynamic IR drop was not analysed; the hand-off views have not
+  been read into a chip-level run.
+- `flow/grt.tcl` still gives each global route call its own congestion
+  report name, which the router keeps as a pointer (the fault that
+  stopped run r6 in an ECO stage, `runs/r6_clean_rebuild.rst`). It writes
+  through that pointer only when congestion is left, which it was not in
+  any run since r2c; fixing it changes an input of the route and would
+  repeat it.
 
 ## Targets and measured results
 
