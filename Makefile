@@ -34,6 +34,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include checks/checks.mk
 include checks/skew_netlist.mk
+include tests/formal/formal.mk
 
 
 # Constraints and taps on the globally placed database

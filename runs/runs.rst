@@ -228,3 +228,6 @@ report's, as ``make signoff`` printed them.
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and
 13, the lane skew span check, and the reasons for the mutants still alive.
+`t2 <t2_mutant_proofs.rst>`_ gives the formal proofs (``make mutant-proofs``)
+that mutants 2, 27 and 106 change no output of the module that holds them,
+with their failing twins.

@@ -105,9 +105,14 @@ Open, each with its reason in the runs named:
   all the same, and run r6 repeated it exactly (`runs/r2_second_pass.rst`).
 - Setup at ss is met by 0.002 ns only; any change of the route or of the
   parasitics should be timed again before the views are used.
-- Mutants 2, 27 and 106 of sign-off's draw survive the bench. The reasons
-  given in `runs/t1_bench_mutants.rst` are arguments from the RTL, not
-  proofs, and a bench may not look inside the design.
+- Mutants 2, 27 and 106 of sign-off's draw survive the bench, and a bench
+  may not look inside the design. Since release 1.0.1, `make mutant-proofs`
+  proves on the RTL that each changes no output of the module that holds
+  it, so that no bench can catch it (`runs/t2_mutant_proofs.rst`); the
+  proofs rest on a model of the clock gate cell and on free SRAM read
+  data, read sign-off's mutants from the RTL text rather than from its
+  mutated netlists, and leave the RTL assertion in `rtl/line_window.sv`
+  unproven.
 - The bench catches mutants 9 and 13 with one generated frame (picture
   seed 147, the only one of 359 seeds tried whose flush order reaches
   mutant 13's case); another frame may not.
@@ -141,7 +146,7 @@ are given where they show the change.
 |---|---|---|---|
 | throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r5c sign-off, goal |
 | last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r5c's final netlist, 8 seeds (r2c 5.62) | `make skew` in CI; `make skew-netlist` on r5c's `final.v` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 106) | r5c sign-off (r1: 86.7% / 80%) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 106, each proven to change no output of its module) | r5c sign-off (r1: 86.7% / 80%); proofs `make mutant-proofs` (`runs/t2_mutant_proofs.rst`) |
 | coverage, lines / branches | 90% | 99.16% / 98.79% | r5c sign-off |
 | bench runs | at most 12, under 40 s | 12 runs, 11.1 s of simulation | `signoff run --only lock,design,bench,mutants,coverage` on the tree of b459799 |
 | gate simulation, synthesized and final netlists | pass | pass, 24 of 24 | r5c sign-off |
@@ -190,19 +195,20 @@ are given where they show the change.
 | `make signoff` | `make gds`, then `signoff run signoff/bagnoli_venc.toml`, then our own checks, the SRAM read report and their failing twins; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the views for chip integration into `build/handoff/`, after `make signoff`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF and SDC per mode |
 | `make skew-netlist` | the lane skew run on the final netlist with the kit's cell models |
+| `make mutant-proofs` | formal proofs (SymbiYosys) that the mutants which the bench leaves alive change no output of their module; `make mutant-proofs-bad` must fail on a changed copy of each |
 | `make own-checks` | our own checks on the final database: scan shift, four-state reset (RTL and netlist), clock trees, Gray buses, utilization |
 | `make own-checks-bad` | each own check on a deliberately bad design, passing only if the check fails |
 | `make sram-paths` | the SRAM read paths on sign-off's parasitics: setup at ss, and at ff the hold of the read data and how late the capture clock comes after `clk1` (review findings R7, V3, C3); `make sram-paths-bad` must fail on a late capture clock |
 | `make port-report` | for the integration notes, after `make signoff`: `core_clk` arrival at the MAC port registers against all registers, and the worst setup and hold slack of each interface's ports, one session a corner and mode, into `build/handoff/port_report.txt` |
 | `make pin-orders` | the pin order of each edge for the neighbours, from the final database, in `build/handoff/pin_order_<edge>.txt` |
-| `.ci/run` | what CI runs on every landing: cases, `make test`, the flow through global placement and its checks |
+| `.ci/run` | what CI runs on every landing: cases, `make test`, the mutant proofs and their failing twins, the flow through global placement and its checks |
 
 Each flow stage saves its database in `build/flow/` and reruns only when the
 content of its inputs changes. `build/` is not part of the repository.
 
 Tools the project needs, all on the `chip` machine image: the `signoff`
 command (the project's sign-off), Verilator 5, Icarus Verilog 13, Yosys with
-`read_slang`, OpenROAD with OpenSTA, KLayout with its Python module, Python
+`read_slang`, SymbiYosys (`sby`) with Yices and ABC, OpenROAD with OpenSTA, KLayout with its Python module, Python
 3.11, GNU make, and the sky130A PDK with its SRAM macros under `$PDK_ROOT` and
 the OpenROAD flow platform files under `$FLOW_HOME`.
 
@@ -214,6 +220,7 @@ the OpenROAD flow platform files under `$FLOW_HOME`.
 | `tb/` | the self-checking testbench and the lane skew bench |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected packets |
+| `tests/formal/` | the mutant proofs: miters, the facts they rest on, models of the clock gate and SRAMs, and the scripts that write the mutated copies |
 | `flow/` | one script per flow stage, from synthesis to GDS, and the constraints in `flow/sdc/` |
 | `checks/` | our own checks and their make rules (`checks/checks.mk`), with the scripts that make their bad designs |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
