@@ -35,6 +35,7 @@ include flow/handoff.mk
 include checks/checks.mk
 include checks/skew_netlist.mk
 include tests/formal/formal.mk
+include tests/formal/crossing.mk
 
 
 # Constraints and taps on the globally placed database

@@ -231,3 +231,7 @@ Function runs on the RTL are recorded apart from the flow runs:
 `t2 <t2_mutant_proofs.rst>`_ gives the formal proofs (``make mutant-proofs``)
 that mutants 2, 27 and 106 change no output of the module that holds them,
 with their failing twins.
+`t3 <t3_crossing_clear.rst>`_ checks the pointer clear of the crossing FIFOs
+formally with a synchronizer that may resolve an edge late
+(``make crossing-proofs``), with a failing twin whose clear comes too late
+for the shortest reset.

@@ -118,7 +118,15 @@ Open, each with its reason in the runs named:
   mutant 13's case); another frame may not.
 - A crossing FIFO whose pointer clear is shortened passes every bench run,
   since zero-delay simulation cannot resolve a synchronizer a cycle late
-  (`runs/t1_bench_mutants.rst`).
+  (`runs/t1_bench_mutants.rst`). Since release 1.0.1, `make
+  crossing-proofs` checks the clear formally with a synchronizer that may
+  resolve an edge late (`runs/t3_crossing_clear.rst`): the request and
+  response FIFOs are proven, but on the lane buffer the assertion on the
+  data and order of the words was not proven after 46 minutes (no failure
+  in 48 steps), so `make crossing-proofs` fails at that task and is not
+  in CI. In that model a read-side clear of 2 cycles also proves on the
+  request FIFO, so a shortened clear is not the risk; a clear that comes
+  too late for the shortest reset is, and its twin fails.
 - SRAM timing and power rest on the kit's typical-only views and are
   estimates; dynamic IR drop was not analysed; the hand-off views have not
   been read into a chip-level run.
@@ -195,6 +203,7 @@ are given where they show the change.
 | `make signoff` | `make gds`, then `signoff run signoff/bagnoli_venc.toml`, then our own checks, the SRAM read report and their failing twins; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the views for chip integration into `build/handoff/`, after `make signoff`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF and SDC per mode |
 | `make skew-netlist` | the lane skew run on the final netlist with the kit's cell models |
+| `make crossing-proofs` | formal check of the crossing FIFOs' pointer clear with a synchronizer that may resolve an edge late, per instance; it fails at the lane buffer, whose proof does not close within its hour (listed under Open); `make crossing-proofs-bad` must fail on a clear that comes too late |
 | `make mutant-proofs` | formal proofs (SymbiYosys) that the mutants which the bench leaves alive change no output of their module; `make mutant-proofs-bad` must fail on a changed copy of each |
 | `make own-checks` | our own checks on the final database: scan shift, four-state reset (RTL and netlist), clock trees, Gray buses, utilization |
 | `make own-checks-bad` | each own check on a deliberately bad design, passing only if the check fails |
@@ -220,7 +229,7 @@ the OpenROAD flow platform files under `$FLOW_HOME`.
 | `tb/` | the self-checking testbench and the lane skew bench |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected packets |
-| `tests/formal/` | the mutant proofs: miters, the facts they rest on, models of the clock gate and SRAMs, and the scripts that write the mutated copies |
+| `tests/formal/` | the crossing clear check and the mutant proofs: miters, the facts they rest on, models of the clock gate and SRAMs, and the scripts that write the mutated copies |
 | `flow/` | one script per flow stage, from synthesis to GDS, and the constraints in `flow/sdc/` |
 | `checks/` | our own checks and their make rules (`checks/checks.mk`), with the scripts that make their bad designs |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
