@@ -30,7 +30,9 @@ from their content stamps rather than from one build out of an empty
 folder. That rebuild, run r6, has since run every stage from an empty
 folder in a fresh clone and given r5c's databases byte for byte, the same
 ``SIGNOFF PASS`` and the same own-check tables, so every r5c figure here is
-also r6's.
+also r6's. Run r7, the release run, built everything once more from an
+empty folder in a clean clone of the release commit 489c0d0, with the same
+sign-off figures, and its ``make handoff`` wrote the views.
 
 Neighbors and pins
 ------------------

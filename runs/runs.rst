@@ -184,6 +184,20 @@ figure.
      - 0 (sign-off decks)
      - 953,203 (47.43% with the macros)
      - `r6 <r6_clean_rebuild.rst>`_
+   * - r7
+     - 489c0d0 (release 1.0.1) from an empty build folder
+     - the release run: the whole flow in one sitting, synthesis to GDS,
+       then the whole sign-off run and our own checks; ``SIGNOFF PASS``, 28
+       passed (lock not compared: no locked file beside the clone),
+       ``runs/signoff.csv`` rewritten unchanged; own core clock tree check
+       misses as in r5c; hand-off views written
+     - +0.002 (extracted)
+     - 0.000
+     - +0.058 (ff)
+     - 0 (global route); 0 router violations
+     - 0 (sign-off decks)
+     - 953,203 (47.43% with the macros)
+     - `r7 <r7_release_run.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
 (``build/flow/synth_cells.txt`` and ``build/flow/place_*_slack.txt``, written
@@ -224,6 +238,9 @@ of the MAC balance and port slack tables of the integration notes).
 ``r6_signoff.txt`` holds the summary lines of r6's sign-off run, the
 verdict lines of our own checks and of their bad twins, and the SRAM read
 report's, as ``make signoff`` printed them.
+``r7_signoff.txt`` holds the same for the release run r7, and
+``r7_handoff.txt`` what ``make handoff``, ``make port-report`` and
+``make skew-netlist`` printed in r7's clone.
 
 Function runs on the RTL are recorded apart from the flow runs:
 `t1 <t1_bench_mutants.rst>`_ gives the bench tests that caught mutants 9 and

@@ -12,7 +12,9 @@ sends two compressed-video packets a line to the Ethernet MAC. The block,
 The picture is met1 to met4 of the GDS of run r5c (see [runs](runs/runs.rst)),
 drawn by `flow/gds_image.py` (`make gds-image`), with the eight SRAM macros in
 red. It is the route of release 1.0.1: run r6 built the same GDS again from
-an empty build folder (the same records but for their date stamps).
+an empty build folder (the same records but for their date stamps), and the
+release run r7 did so once more; `flow/gds_image.py` drew this picture from
+r7's GDS byte for byte.
 
 ## Status
 
@@ -32,6 +34,14 @@ release 1.0's route of run r2c, repaired by five ECO stages on the routed
 database (`make eco`, `make eco-fix`, `make eco-route`, `make eco-final`,
 `make eco-buffer`). The only check that fails is our own core clock tree
 check, which `make signoff` reports with status 1.
+
+Run r7 ([record](runs/r7_release_run.rst)) is the release run of release
+1.0.1: in a clean clone of the release commit 489c0d0, with an empty build
+folder, `make gds` built the whole flow in one sitting (284 minutes), and
+`make signoff SIGNOFF_FLAGS=--record JOBS=14` ended in `SIGNOFF PASS` with
+28 checks passed (the lock check found no locked file beside the clone and
+printed N/A, as in CI) and rewrote `runs/signoff.csv` byte for byte as
+committed. Its figures are r6's and r5c's.
 
 - Setup at ss is met by 0.002 ns (r4g missed by 0.018 ns, r3 by 1.159 ns,
   r2c by 1.265 ns), on `history_match`'s compare cone in slice 1. Hold is
@@ -78,9 +88,10 @@ Release 1.0.1 is the design of the commit whose message starts with
 the outline and the power grid are release 1.0's, and the route is release
 1.0's repaired by the five ECO stages, so an integration set up for release
 1.0 holds; the views to use are release 1.0.1's. Its figures are those of
-run r6 above. The release run, `make signoff` from a clean clone of the
-release commit, and `make handoff` from the same clone are recorded in
-[runs](runs/runs.rst). `FINAL_SOURCE=route` (`flow/flow.mk`) still builds
+run r6 above. The release run r7, `make gds` and `make signoff` from a
+clean clone of the release commit 489c0d0 with an empty build folder, and
+`make handoff`, `make port-report` and `make skew-netlist` from the same
+clone, are recorded in [runs/r7_release_run.rst](runs/r7_release_run.rst). `FINAL_SOURCE=route` (`flow/flow.mk`) still builds
 release 1.0's final database.
 
 Release 1.0.1 is **not signed off**, because our own core clock tree check
@@ -146,14 +157,14 @@ three ECO stages, r4g's fourth, then r5c's fifth), and our own checks on
 its database (sign-off's own extraction; ss 100 C 1.60 V, tt 25 C 1.80 V,
 ff -40 C 1.95 V). Run r6, the whole flow from an empty build
 folder, gave the same databases and the same sign-off and own-check
-figures. Runs r4g (commit c8f820f), r3 (commit d5b917a), r2c
+figures, and so did run r7, the release run (clean clone of 489c0d0). Runs r4g (commit c8f820f), r3 (commit d5b917a), r2c
 (release 1.0, commit b48c009, again from 05d2fc4) and r1 (commit e4217cb)
 are given where they show the change.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r5c sign-off, goal |
-| last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r5c's final netlist, 8 seeds (r2c 5.62) | `make skew` in CI; `make skew-netlist` on r5c's `final.v` |
+| last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r5c's final netlist, 8 seeds (r2c 5.62), and 5.62 on r7's | `make skew` in CI; `make skew-netlist` on r5c's and r7's `final.v` |
 | mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 106, each proven to change no output of its module) | r5c sign-off (r1: 86.7% / 80%); proofs `make mutant-proofs` (`runs/t2_mutant_proofs.rst`) |
 | coverage, lines / branches | 90% | 99.16% / 98.79% | r5c sign-off |
 | bench runs | at most 12, under 40 s | 12 runs, 11.1 s of simulation | `signoff run --only lock,design,bench,mutants,coverage` on the tree of b459799 |
@@ -180,7 +191,7 @@ are given where they show the change.
 | global route overflow | none | none | r2c `grt.log` |
 | router's first pass | a few thousand | 109,853 in 8.8 min (missed); the route then converges to 0 after 17 passes, 62 min | r2c `route.log`; r6 repeated it exactly from an empty folder |
 | routing, DRC, LVS, antennas | clean | clean (r1: 17,882 router violations, 4,504 DRC markers, 1,050 LVS shorts, 197 antenna nets) | r5c sign-off |
-| CI time | about 20 minutes | 511 s, 8 passed (the mutant proofs and their twins included) | clone of commit e5a4732, `.ci/run` with an empty HOME at the lowest priority, beside an ECO stage on 14 threads (the next commit changes only this row) |
+| CI time | about 20 minutes | 425 s, 8 passed (the mutant proofs and their twins included) | clone of commit 4a02425, `.ci/run` with an empty HOME at the lowest priority, beside the sign-off command of run r7 on 14 threads; later commits change only records and documents |
 | scan shift through every chain | pass | pass, 16 chains | r5c, `make scan-shift` |
 | four-state reset check, RTL and final netlist | no unknown control output | pass | r5c, `make reset-xcheck reset-xcheck-netlist` |
 
