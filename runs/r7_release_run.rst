@@ -51,8 +51,9 @@ stages.
      - 35.6
      - ``SIGNOFF PASS``, 28 passed, r6's figures
    * - our own checks, their bad twins, SRAM read report
-     - still running when this record was first written
-     - scan shift and both four-state reset checks passed by then
+     - 24
+     - r6's verdict lines, value for value; only the core clock tree
+       check fails
 
 The whole flow took 284 minutes (08:14 to 12:58 UTC).
 
@@ -88,8 +89,15 @@ core cycles against the bound of 8, as on r5c's and r2c's netlists. It
 was run with ``SKEW_NETLIST`` naming a byte-identical copy of
 ``build/flow/final.v`` outside the build folder (see below).
 
-``make handoff`` and ``make port-report`` were running when this record was
-first written.
+``make handoff`` wrote every view into ``build/handoff/`` with its list
+(``runs/r7_handoff.txt``): the GDS, the LEF abstract (3124.32 by 2088.96
+um, 244 signal pins on met2 and met3, the supply pins on met5), the
+netlists with and without supply pins, Liberty and SPEF at ss, tt and ff,
+and the SDC of each mode at each corner, each Liberty view in a session of
+its own. The pin order matches ``flow/pin_order.cfg`` on every edge. Every
+file of the list has the byte count of r5c's list (``runs/r5c_handoff.txt``)
+but the three SPEF files, which are 2 bytes longer each; r5c's files are no
+longer on the machine, so the contents were not compared.
 
 A race between two makes
 ------------------------
@@ -124,6 +132,20 @@ run, with no difference.
 Outcome
 -------
 
+Our own checks printed r6's verdict lines with the same values
+(``runs/r7_signoff.txt`` keeps the whole output of ``make signoff``): scan
+shift through 16 chains, the four-state reset checks on the RTL and the
+final netlist, the Gray buses, utilization and the SRAM read report (setup
+2.997 ns or more at ss, hold 6.740 ns or more and the capture clock at most
+0.095 ns after ``clk1`` at ff) pass, and every bad twin failed as it
+should. The clock tree check failed as in r5c and r6, and only there
+(core insertion 3.543 to 4.666 ns, skew 1.123 ns at ss), so the recipe
+ended with status 1 and make with 2. ``make port-report`` printed r5c's
+MAC balance and port slack lines line for line.
+
 The release commit 489c0d0 gives ``SIGNOFF PASS`` from a clean clone and
-an empty build folder, with r6's figures. The block is not signed off,
-since our own core clock tree check misses at ss (``signoff/pending``).
+an empty build folder in one sitting, with r6's figures, the two
+acceptance checks (Gray buses, lane skew on the final netlist) pass on its
+database, and ``make handoff`` builds every view. The block is not signed
+off, since our own core clock tree check misses at ss
+(``signoff/pending``).

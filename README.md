@@ -41,7 +41,10 @@ folder, `make gds` built the whole flow in one sitting (284 minutes), and
 `make signoff SIGNOFF_FLAGS=--record JOBS=14` ended in `SIGNOFF PASS` with
 28 checks passed (the lock check found no locked file beside the clone and
 printed N/A, as in CI) and rewrote `runs/signoff.csv` byte for byte as
-committed. Its figures are r6's and r5c's.
+committed. Its figures are r6's and r5c's, our own checks gave r6's
+verdicts (only the core clock tree misses), and `make handoff`,
+`make port-report` and `make skew-netlist` (5.62 core cycles) ran in the
+same clone.
 
 - Setup at ss is met by 0.002 ns (r4g missed by 0.018 ns, r3 by 1.159 ns,
   r2c by 1.265 ns), on `history_match`'s compare cone in slice 1. Hold is
