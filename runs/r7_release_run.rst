@@ -14,7 +14,7 @@ Stages
 
 Times are from the stage logs. The thread counts are pinned in the scripts
 (8, the router 12, the last two ECO stages 14). A CI run at the lowest
-priority and two formal helpers on up to three cores ran beside the ECO
+priority and formal proof runs on up to three cores ran beside the ECO
 stages.
 
 .. list-table::
