@@ -1,8 +1,10 @@
 // Packet builder. For each admitted half-line we wait for that slice's chunk,
 // take it, and copy its 240 words from the rate buffer to words 11 to 250 of a
 // free transmit-buffer slot, one address a cycle. Words past a substream's
-// length are written as zero without a read. The 11 header words follow, from
-// the configuration of that moment, and the slot then goes to the reader.
+// length are written as zero without a read. The 11 header words follow. Their
+// configuration fields and timestamp are taken in one cycle, as the last chunk
+// word is written, so that every field of a packet comes from one state of the
+// registers. The slot then goes to the reader.
 module packet_builder (
     input  logic        clk,
     input  logic        rst_n,
@@ -93,6 +95,12 @@ module packet_builder (
     logic [7:0]  wr_offset_q;
     logic [31:0] wr_data_q;
     logic [7:0]  sequence_number;
+    logic        header_take;
+    logic [7:0]  header_subtype;
+    logic [47:0] header_dest_mac;
+    logic [47:0] header_src_mac;
+    logic [15:0] header_vlan_tci;
+    logic [63:0] header_stream_id;
     logic [31:0] timestamp;
     logic [15:0] line_field;
     logic [351:0] header_bytes;
@@ -269,24 +277,43 @@ module packet_builder (
         end
     end
 
-    // Header fields
-    assign timestamp  = chunk_time + cfg_pt_offset_lo;
+    // Header fields, taken from the configuration in the cycle of the last chunk word
+    assign header_take = (phase == COPY) & chunk_word_valid & (write_offset == CHUNK_LAST);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_subtype   <= '0;
+            header_dest_mac  <= '0;
+            header_src_mac   <= '0;
+            header_vlan_tci  <= '0;
+            header_stream_id <= '0;
+            timestamp        <= '0;
+        end else if (header_take) begin
+            header_subtype   <= cfg_subtype;
+            header_dest_mac  <= cfg_dest_mac;
+            header_src_mac   <= cfg_src_mac;
+            header_vlan_tci  <= cfg_vlan_tci;
+            header_stream_id <= cfg_stream_id;
+            timestamp        <= chunk_time + cfg_pt_offset_lo;
+        end
+    end
+
     assign line_field = {copy_slice, header_error, crc_error, first_line, 1'b0, line_number};
 
     assign header_bytes = {
-        cfg_dest_mac,
-        cfg_src_mac,
+        header_dest_mac,
+        header_src_mac,
         16'h8100,
-        cfg_vlan_tci,
+        header_vlan_tci,
         16'h22F0,
         8'h03,
         8'h81,
         sequence_number,
         8'h00,
-        cfg_stream_id,
+        header_stream_id,
         timestamp,
         8'h02,
-        cfg_subtype,
+        header_subtype,
         16'h0000,
         16'h03C2,
         16'h0000,

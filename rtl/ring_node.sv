@@ -3,6 +3,9 @@
 // moves on: it counts down the hop of a passing request, takes a request
 // addressed to itself, or returns it in place marked as refused. Answers to
 // taken requests are written into seven idle stages, in request order.
+// A frame broken by an idle cycle is removed from the line, and after reset
+// input bytes are discarded until the first idle input cycle, so that only
+// whole frames and answers leave the node.
 module ring_node (
     input  logic        clk,
     input  logic        rst_n,
@@ -39,9 +42,10 @@ module ring_node (
     logic        line_valid [STAGES];
     logic [7:0]  line_data  [STAGES];
     logic [2:0]  byte_position;
+    logic        framed;
+    logic        fragment;
 
     // Whole frame in stages 6 (byte 0) down to 0 (byte 6)
-    // A frame broken by an idle cycle is never whole, so it passes unchanged.
     logic        frame_whole;
     logic [7:0]  frame_hop_byte;
     logic [3:0]  frame_command_field;
@@ -59,6 +63,10 @@ module ring_node (
     assign frame_command_field = line_data[5][3:0];
     assign frame_address       = line_data[4];
     assign frame_data          = {line_data[0], line_data[1], line_data[2], line_data[3]};
+
+    // A broken frame: the idle cycle that ends it is in stage 0, and its
+    // bytes, byte_position of them, are in stages 1 up to byte_position.
+    assign fragment = !line_valid[0] && byte_position != 3'd0;
 
     assign frame_request = frame_whole && !frame_hop_byte[7];
     assign frame_mine    = frame_request && frame_hop_byte[6:0] == 7'd0;
@@ -85,10 +93,11 @@ module ring_node (
     logic [7:0] shift_data  [STAGES];
 
     always_comb begin
-        shift_valid[0] = in_valid;
+        shift_valid[0] = in_valid && framed;
         shift_data[0]  = in_data;
         for (int k = 1; k < STAGES; k++) begin
-            shift_valid[k] = line_valid[k-1] && !take;
+            shift_valid[k] = line_valid[k-1] && !take
+                             && !(fragment && k >= 2 && k <= int'(byte_position) + 1);
             shift_data[k]  = line_data[k-1];
         end
 
@@ -151,7 +160,12 @@ module ring_node (
                 line_data[k]  <= '0;
             end
             byte_position <= '0;
+            framed        <= 1'b0;
         end else begin
+            // Out of frame after reset until an idle input cycle
+            if (!in_valid) begin
+                framed <= 1'b1;
+            end
             for (int k = 0; k < STAGES; k++) begin
                 line_valid[k] <= shift_valid[k];
                 line_data[k]  <= shift_data[k];

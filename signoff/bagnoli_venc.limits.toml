@@ -47,11 +47,12 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.0]
 
-# PPI, west edge, each lane to its own byte clock
+# PPI, west edge, each lane to its own byte clock as the PHY drives it at the pin
 [[timing.port]]
 name = "ppi*"
 modes = ["func"]
 input_ns = [1.0, 9.0]
+against = "pin"
 
 # MAC stream, east edge, 65% of the core period, hold 0.5 ns
 [[timing.port]]

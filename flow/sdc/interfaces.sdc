@@ -36,12 +36,13 @@ set_load 0.05 [get_ports mac_tx_*]
 # those pins are held to this limit instead
 set_max_transition 1.5 [current_design]
 
-# PPI, west edge: each lane against its own byte clock
+# PPI, west edge: each lane against its own byte clock at its port, where the
+# PHY drives clock and data together; the lane tree's insertion counts against
+# the hold budget
 foreach lane {0 1 2 3} {
-    set outside [at_mean_arrival rxbyte_clk$lane]
     set pins [get_ports [list ppi${lane}_data* ppi${lane}_valid* ppi${lane}_active ppi${lane}_sync]]
-    set_input_delay {*}$outside -max 9.0 $pins
-    set_input_delay {*}$outside -min 1.0 $pins
+    set_input_delay -clock rxbyte_clk$lane -max 9.0 $pins
+    set_input_delay -clock rxbyte_clk$lane -min 1.0 $pins
 }
 
 # MAC stream, east edge: 65% of the period each way, MAC clock pins balanced to ours
