@@ -110,9 +110,10 @@ case                                       outcome
 =========================================  =====================================================
 ring write and counter event, same cycle   counter = written value + 1
 ring write to a configuration register     takes effect at the next use: ``QP_INIT`` at the next
-while a line is coded                      half-line start, ``VC`` and ``DT`` at the next packet
-                                           header, the packet fields when the talker writes the
-                                           next header, ``ENABLE`` at the next line start
+while a line is coded                      half-line start, ``VC`` and ``DT`` at the next CSI-2
+                                           header, the packet fields and ``PT_OFFSET_LO`` in the
+                                           cycle in which the last chunk word of the next packet
+                                           is written, ``ENABLE`` at the next line start
 ring read and counter event, same cycle    the read returns the value before the event
 line-buffer read and write                 never on one address in one cycle; the read runs at
                                            least three words ahead of the write
@@ -123,6 +124,6 @@ MAC ready against the output stage         ready low holds the head word; a word
                                            valid and ready both high
 rate buffer, talker read and slice write   a slice writes a chunk address only after the talker
                                            has read it from the previous chunk
-request FIFO full, or core in reset        the request returns at once with status 1
+request FIFO full, or core in reset        a read or write returns at once with status 1
 core reset with requests outstanding       each returns with status 2
 =========================================  =====================================================

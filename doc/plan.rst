@@ -57,8 +57,10 @@ Clocks and resets
    ================================  ==========  ============  ============
 
 The four lane clocks are frequency-locked to each other with unrelated phase.
-All three groups are asynchronous to each other. In ``shift`` mode
-``scan_en`` and ``test_mode`` are 1 and all six clocks run at 20 MHz.
+A byte clock may stop between bursts, as a non-continuous D-PHY clock lane
+does, but never while a reset is asserted. All three groups are asynchronous
+to each other. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and all
+six clocks run at 20 MHz.
 
 There are three resets, all active low and asserted asynchronously. Each is
 released in its own domain through a ``reset_sync``. In ``test_mode`` the
@@ -114,9 +116,12 @@ What a reset of one domain alone does:
   without ``mac_tx_last``. The integration notes require that ``core_rst_n``
   also resets the MAC's transmit side.
 - ``ring_rst_n`` alone: the ring node clears, and the core sides of its two
-  crossing FIFOs clear. The register file keeps its contents. A request that
-  was queued and not yet executed is lost with no response; the controller
-  that reset the ring is expected to know this.
+  crossing FIFOs clear. Bytes in the node's delay line and bytes that arrive
+  while it is in reset are lost. After the release the node discards input
+  bytes until the first cycle with ``ring_in_valid`` low, and recognises frames
+  from the next valid byte on. The register file keeps its contents. A request
+  that was queued and not yet executed is lost with no response; the
+  controller that reset the ring is expected to know this.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``mac_tx_valid`` is 0, ``ring_out_valid`` is 0, and lane words are dropped.
@@ -128,7 +133,10 @@ Each lane's PPI word (``ppi<n>_data``, 16 bits, low byte first in time) is
 registered at the pin on its own byte clock. ``ppi<n>_valid[1:0]`` marks the
 valid bytes (``01`` only for a final odd byte), ``ppi<n>_sync`` marks the
 first word of a high-speed burst, and ``ppi<n>_active`` is high for the whole
-burst. One CSI-2 packet is carried in each burst.
+burst. One CSI-2 packet is carried in each burst. Between bursts
+``ppi<n>_active`` stays low for at least 295 ns + 10 UI, the D-PHY's least
+THS-EXIT + TLPX + THS-PREPARE + THS-ZERO (LP-11, LP-01, LP-00 and HS-zero),
+which is 307.5 ns (over 15 lane cycles) at 800 Mbit/s a lane.
 
 ``lane_rx`` writes each valid word into its lane's 16-entry elastic buffer with
 its byte-valid bits and a start flag. When ``ppi<n>_active`` falls it writes one
@@ -152,7 +160,12 @@ head holds an end marker, the lanes with data are popped together and the
 bytes of the ended lanes are marked invalid. When all four heads are end
 markers they are popped together and the aligner tells ``csi2_rx`` that the
 burst has ended. A start word at a head before the burst has ended ends the
-burst too. Lane skew up to three words is absorbed this way.
+burst too. Lane skew up to three words is absorbed this way. A start word that
+has waited 15 core cycles (192 ns) without start words at all four heads is
+dropped with the other waiting start words. A burst of fewer than 4 bytes
+leaves such start words, and the next burst loses its alignment if its start
+words arrive before they are dropped. The D-PHY gap between bursts, above, is
+longer than that wait.
 
 The latency from the last lane's word at the pins to the aligned word at the
 aligner's output register is at most 8 core cycles. Its parts, with the lane
@@ -178,7 +191,8 @@ Packet check
   parity bit, is corrected and counted in ``ECC_CORRECTED``. A double error is
   uncorrectable and counted in ``HEADER_ERRORS``. Every header is checked and
   counted, also those of short and ignored packets. A burst of fewer than 4
-  bytes is ignored and not counted.
+  bytes is ignored and not counted. Only the lanes that carry a byte of it
+  (byte ``4k+n`` on lane ``n``) are active.
 - A burst of exactly 4 bytes is a short packet; with an uncorrectable header
   it is ignored. Data type 0x00 (frame start)
   with the configured virtual channel resets the line number to 0 and marks
@@ -213,11 +227,14 @@ sample     Cb      Y0      Cr      Y1
 Pixel ``2j`` is (Y0, Cb) and pixel ``2j+1`` is (Y1, Cr). A full line is 960
 words. Words 0 to 479 belong to slice 0 and 480 to 959 to slice 1. Words past
 959 are discarded. A line that ends before word 960 is short: each slice's half
-is padded to 960 pixels with (Y, C) = (16, 128).
+is padded to 960 pixels with (Y, C) = (16, 128). A partial last word, from a
+word count that is not a multiple of 4, is dropped, and the half-line is padded
+as for a short line.
 
-Each line carries a line number (0 for the first line after frame start,
-counting every line, 11 bits, wrapping), a first-line flag, and its header and
-CRC status, which travel with both halves to the packets.
+Each line carries a line number (0 for the first line after frame start or
+after ``core_rst_n``, counting every line, 11 bits, wrapping), a first-line
+flag (clear before the first frame start), and its header and CRC status,
+which travel with both halves to the packets.
 
 Input store
 -----------
@@ -246,15 +263,17 @@ entry holds the half-line's line number, first-line flag, word count (0 to
 480), header and CRC status, and a completion flag.
 
 A half-line is admitted when its first word arrives (or at the end of the
-line, for a slice-1 half with no words): it needs a free descriptor entry and
-480 free words in its slice's region. Otherwise the whole half-line is dropped,
+line, for a half with no words): it needs a free descriptor entry and 480
+free words in its slice's region. Otherwise the whole half-line is dropped,
 none of its words is written, and ``LINES_DROPPED`` counts it. A half-line is
 never cut short by the store, so one bad or missing line never shifts the lines
 after it. ``CONTROL.ENABLE`` = 0 makes the store ignore all lines (not counted).
 
 The store completes the descriptor at the end of the line. A slice may start
 coding a half-line as soon as its first words are in the store, but closes it
-only after the descriptor is complete.
+only after the descriptor is complete. The descriptor entry is freed once the
+slice has read the half-line's end from the store, before its coding ends, and
+each region word is freed as the slice reads it.
 
 The talker sends packets in the order in which half-lines were admitted
 (slice 0 before slice 1 of one line); the store passes that order to the talker
@@ -499,11 +518,15 @@ number.
 The sequence number starts at 0 after ``core_rst_n`` and increases by one for
 each packet sent, wrapping at 256. The presentation time is the frame time plus
 the 64-bit ``PT_OFFSET``. The frame time is ``mac_ptp_time`` sampled when the
-first payload word of a frame's first line reaches the store, and 0 after
-reset until then. Every packet of a frame carries the same timestamp. Only the
-low 32 bits of the sum are sent, so only the low 32 bits of the time and the
-offset take part. The header fields are taken from
-the registers when the talker writes the header, after the chunk is complete.
+first payload word of a frame's first line reaches the store, also when the
+store drops that line for lack of room, and 0 after reset until then. A first
+line that is ignored because ``CONTROL.ENABLE`` is 0, or that has no payload
+word, sets none, so the frame's packets carry the previous frame time. Every
+packet of a frame carries the same timestamp. Only the low 32 bits of the sum
+are sent, so only the low 32 bits of the time and the offset take part. The
+register fields of the header and ``PT_OFFSET_LO`` are all taken in the cycle
+in which the packet's last chunk word is written, so every field of a packet
+comes from one state of the registers.
 
 Packets of a line whose header or CRC failed are still sent, marked in the
 line field, because coding must start before the line's CRC is known.
@@ -525,13 +548,17 @@ Register ring
 
 Ring frames are 7 bytes, one a ring cycle with ``ring_in_valid`` high; frames
 may follow each other directly, and a cycle with valid low between the bytes
-of a frame discards that frame.
+of a frame discards that frame: the node removes it from its delay line when
+the idle cycle reaches the first stage, so nothing of it is acted on or leaves
+the node.
 
 ======  ============================================================
 byte    content
 ======  ============================================================
 0       bit 7: response flag; bits 6:0: hop count
-1       bits 1:0: command (1 read, 2 write); bits 7:4: status
+1       bits 1:0: command (1 read, 2 write); bits 3:2: ignored in a
+        request, returned unchanged with status 1 or 3 and as 0 with
+        status 0 or 2; bits 7:4: status
 2       register address
 3-6     data, least significant byte first
 ======  ============================================================
@@ -541,9 +568,14 @@ of 8 ring cycles. A response (flag set) passes unchanged. A request with a
 nonzero hop count passes with the count reduced by one. A request whose hop
 count is zero is for this node:
 
-- if the node can queue it (fewer than 4 requests outstanding, and the core
-  not in reset as seen in the ring domain), the node takes it: the frame's 7
-  bytes leave as idle cycles, and the request crosses to the register file;
+- a command other than read or write does nothing: the frame passes in place
+  as a response (byte 0 = 0x80) with status 3, every other byte unchanged,
+  whatever the number of outstanding requests or the state of the core, so its
+  answer can overtake the answers to earlier requests;
+- otherwise, if the node can queue it (fewer than 4 requests outstanding, and
+  the core not in reset as seen in the ring domain), the node takes it: the
+  frame's 7 bytes leave as idle cycles, and the request crosses to the register
+  file;
 - otherwise the frame passes in place as a response with status 1 (not
   accepted), all other bytes unchanged.
 
@@ -556,8 +588,7 @@ The node keeps the command and address of every outstanding request in the
 ring domain. When it sees the core enter reset, it answers each of them with
 status 2 (lost in reset; a write may have taken effect), and the register
 file's answers to them, if any, are discarded with the crossing FIFOs'
-contents. A command other than read or write is answered with status 3 and
-does nothing.
+contents.
 
 The crossings between ``ring_clk`` and ``core_clk`` are two 4-entry
 ``gray_fifo`` instances: requests (command, address, data) and responses
