@@ -680,8 +680,8 @@ module bagnoli_venc_tb;
     int          ring_assembly_bytes = 0;
     longint      ring_assembly_cycle = 0;
     bit          ring_check = 1'b0;
-    logic [8:0]  ring_in_history [64] = '{default: '0};
-    int          ring_cut_passed = 0;
+    int          ring_run_bytes = 0;
+    string       ring_run_text = "";
 
     function automatic frame_t make_frame(logic response, logic [6:0] hop, logic [3:0] status,
                                           logic [1:0] command, logic [7:0] address, logic [31:0] data);
@@ -712,6 +712,8 @@ module bagnoli_venc_tb;
             fail("ring_out_valid while the ring is in reset");
         if (!ring_rst_n) begin
             ring_assembly_bytes = 0;
+            ring_run_bytes = 0;
+            ring_run_text = "";
         end else if (ring_out_valid) begin
             if (ring_assembly_bytes == 0)
                 ring_assembly_cycle = ring_cycle;
@@ -722,10 +724,19 @@ module bagnoli_venc_tb;
                 ring_received_cycle.push_back(ring_assembly_cycle);
                 ring_assembly_bytes = 0;
             end
-        end else if (ring_assembly_bytes != 0) begin
-            if (ring_check && !cut_frame_passed(ring_assembly, ring_assembly_bytes, ring_assembly_cycle))
-                fail($sformatf("ring_out frame broken after %0d bytes", ring_assembly_bytes));
+            if (ring_run_bytes < 28)
+                ring_run_text = {ring_run_text, $sformatf(" %h", ring_out_data)};
+            else if (ring_run_bytes == 28)
+                ring_run_text = {ring_run_text, " ..."};
+            ring_run_bytes++;
+        end else begin
+            // The next node frames by counting 7 bytes from an idle cycle,
+            // so a run of valid bytes must hold whole frames only
+            if (ring_check && ring_assembly_bytes != 0)
+                fail($sformatf("ring_out run of %0d bytes, not whole frames:%s", ring_run_bytes, ring_run_text));
             ring_assembly_bytes = 0;
+            ring_run_bytes = 0;
+            ring_run_text = "";
         end
 
         // Previous node; a frame cut short is followed by an idle cycle
@@ -736,47 +747,34 @@ module bagnoli_venc_tb;
             ring_current = ring_send_queue.pop_front();
             ring_bytes = ring_send_bytes.pop_front();
             ring_byte = 0;
-            ring_sent.push_back(ring_current);
-            ring_sent_cycle.push_back(ring_cycle + 1);
+            if (ring_bytes > 0) begin
+                ring_sent.push_back(ring_current);
+                ring_sent_cycle.push_back(ring_cycle + 1);
+            end
         end
         if (ring_byte < ring_bytes) begin
             ring_in_valid <= 1'b1;
             ring_in_data <= ring_current[8 * ring_byte +: 8];
-            ring_in_history[int'((ring_cycle + 1) % 64)] = {1'b1, ring_current[8 * ring_byte +: 8]};
             ring_byte++;
         end else begin
             ring_in_valid <= 1'b0;
             ring_in_data <= 8'(next_random());
-            ring_in_history[int'((ring_cycle + 1) % 64)] = '0;
         end
     end
-
-    // A frame that the bench cut short may come out cut short, 8 cycles
-    // later, for the next node to discard; the first byte may carry a
-    // decremented hop count
-    function automatic bit cut_frame_passed(frame_t frame, int bytes, longint cycle);
-        logic [8:0] sent;
-        for (int i = 0; i <= bytes; i++) begin
-            sent = ring_in_history[int'((cycle - 8 + longint'(i)) % 64)];
-            if (i == bytes && sent[8])
-                return 1'b0;
-            if (i > 0 && i < bytes && sent != {1'b1, frame[8 * i +: 8]})
-                return 1'b0;
-            if (i == 0 && !sent[8])
-                return 1'b0;
-        end
-        ring_cut_passed++;
-        return 1'b1;
-    endfunction
 
     task automatic ring_wait(int cycles);
         repeat (cycles) @(posedge ring_clk);
     endtask
 
-    // Queue one frame, or only its first bytes
+    // Queue one frame, or only its first bytes. A frame of no bytes is one
+    // idle cycle.
     task automatic ring_send(frame_t frame, int bytes = 7);
         ring_send_queue.push_back(frame);
         ring_send_bytes.push_back(bytes);
+    endtask
+
+    task automatic ring_send_idle();
+        ring_send('0, 0);
     endtask
 
     task automatic ring_wait_sent();
@@ -922,12 +920,64 @@ module bagnoli_venc_tb;
         return packet[index / 4][8 * (index % 4) +: 8];
     endfunction
 
+    // Header fields that the ring rewrites while packets are built: the
+    // registers, the first packet byte of each field, and the values that
+    // each register has held (the configured one, then two that alternate)
+    localparam int WRITTEN_FIELDS = 4;
+
+    logic [7:0]  written_address [WRITTEN_FIELDS] = '{8'h04, 8'h08, 8'h09, 8'h0B};
+    string       written_name [WRITTEN_FIELDS] = '{"DEST_MAC_LO", "STREAM_ID_HI", "STREAM_ID_LO", "PT_OFFSET_LO"};
+    int          written_first_byte [WRITTEN_FIELDS] = '{2, 22, 26, 30};
+    logic [31:0] written_values [WRITTEN_FIELDS][3];
+    bit          fields_written = 1'b0;
+    int          written_packets = 0;
+
+    function automatic bit field_written(int index);
+        return fields_written && ((index >= 2 && index < 6) || (index >= 22 && index < 34));
+    endfunction
+
+    function automatic logic [31:0] packet_field(int first);
+        return {packet_byte(first), packet_byte(first + 1), packet_byte(first + 2), packet_byte(first + 3)};
+    endfunction
+
+    function automatic logic [31:0] expected_field(int expected, int first);
+        return {expected_byte(expected, first), expected_byte(expected, first + 1),
+                expected_byte(expected, first + 2), expected_byte(expected, first + 3)};
+    endfunction
+
+    // Each field holds a value that its register held. The timestamp is the
+    // frame time plus PT_OFFSET_LO, and the frame time is the model's
+    // timestamp less the configured offset.
+    function automatic void check_written_fields(int expected);
+        logic [31:0] field;
+        logic [31:0] base;
+        bit          held;
+        for (int f = 0; f < WRITTEN_FIELDS; f++) begin
+            field = packet_field(written_first_byte[f]);
+            base = written_address[f] == 8'h0B ? expected_field(expected, 30) - written_values[f][0] : '0;
+            held = 1'b0;
+            for (int v = 0; v < 3; v++)
+                held |= field - base == written_values[f][v];
+            if (!held)
+                fail($sformatf("packet %0d bytes %0d to %0d read %h, expected %h, %h or %h from %s",
+                               packets_received, written_first_byte[f], written_first_byte[f] + 3, field,
+                               base + written_values[f][0], base + written_values[f][1],
+                               base + written_values[f][2], written_name[f]));
+        end
+        written_packets++;
+    endfunction
+
     function automatic bit packet_equals(int expected, bit report);
         logic [31:0] mask;
         logic [31:0] wanted;
         for (int w = 0; w < PACKET_WORDS; w++) begin
-            // The sequence number, byte 20, is checked on its own
+            // The sequence number, byte 20, and the fields that the ring
+            // rewrites are checked on their own
             mask = w == 5 ? 32'hFFFF_FF00 : 32'hFFFF_FFFF;
+            if (w < 9)
+                for (int b = 0; b < 4; b++)
+                    if (field_written(4 * w + b))
+                        mask[8 * b +: 8] = 8'h00;
             wanted = expected_memory[expected * PACKET_WORDS + w];
             if ((packet[w] & mask) != (wanted & mask)) begin
                 if (report)
@@ -952,7 +1002,7 @@ module bagnoli_venc_tb;
             fail($sformatf("packet %0d line field bit 11 is set", packets_received));
         if (packet_count > 0)
             for (int i = 0; i < 36; i++)
-                if ((i < 12 || i == 14 || i == 15 || (i >= 22 && i < 30) || i == 35)
+                if ((i < 12 || i == 14 || i == 15 || (i >= 22 && i < 30) || i == 35) && !field_written(i)
                         && packet_byte(i) != expected_byte(0, i))
                     fail($sformatf("packet %0d configured byte %0d reads %h, expected %h", packets_received,
                                    i, packet_byte(i), expected_byte(0, i)));
@@ -1032,6 +1082,8 @@ module bagnoli_venc_tb;
                 packets_matched++;
                 resync_matched++;
             end
+            if (fields_written)
+                check_written_fields(expected_packet);
             expected_packet = (expected_packet + 1) % packet_count;
         end
         packets_received++;
@@ -1462,6 +1514,13 @@ module bagnoli_venc_tb;
         foreach (unused[i])
             check_register(unused[i], 32'h0);
 
+        // Header registers rewritten while a looped stream is packetised
+        ready_mode = READY_ALWAYS;
+        configure();
+        start_stream(1'b1);
+        write_header_fields(HEADER_PACKETS);
+        drain();
+
         // Every register written and read back
         for (int a = 0; a <= 'h14; a++) begin
             values[a] = next_random();
@@ -1508,6 +1567,9 @@ module bagnoli_venc_tb;
         ring_wait_sent();
         ring_expect_quiet(40, "cut frame");
         check_register(ADDRESS_VLAN_TCI, values[7] & 32'hFFFF);
+
+        fragments_after_requests();
+        write_register(8'h0A, values[10]);
 
         // A request between passing frames
         back_to_back(8);
@@ -1583,6 +1645,155 @@ module bagnoli_venc_tb;
             fail($sformatf("%0d of 3 requests around the core reset answered", answers));
         check_register(ADDRESS_VLAN_TCI, 32'h6000);
         check_register(ADDRESS_CONTROL, 32'h0);
+    endtask
+
+    // Header fields rewritten while packets are built
+    //
+    // Writes to DEST_MAC_LO, STREAM_ID_HI, STREAM_ID_LO and PT_OFFSET_LO go
+    // out back to back, one every 7 ring cycles, and each register
+    // alternates between two values whose 16-bit halves differ from each
+    // other and from the configured value. Each of these fields spans two
+    // header words, and a write that lands between the two would leave half
+    // of the old value and half of the new one. That gap is one core cycle
+    // of the header write, and each register is written every 87.5 core
+    // cycles, so about one packet in 22 has a write in one of its four gaps.
+    // 126 packets, seven passes of the frames case, hold about five.
+    localparam int HEADER_PACKETS = 126;
+
+    function automatic bit halves_apart(logic [31:0] first, logic [31:0] second);
+        logic [15:0] high;
+        high = first[31:16] - second[31:16];
+        return first[15:0] != second[15:0] && !(high inside {16'h0000, 16'h0001, 16'hFFFF});
+    endfunction
+
+    task automatic write_header_fields(int packets);
+        frame_t      pending [$];
+        frame_t      request;
+        frame_t      frame;
+        frame_t      returned;
+        logic [31:0] last [WRITTEN_FIELDS];
+        longint      seen;
+        int          target;
+        int          writes;
+        int          refused;
+        int          field;
+        int          waited;
+        bit          found;
+
+        // Values
+        for (int f = 0; f < WRITTEN_FIELDS; f++) begin
+            read_register(written_address[f], written_values[f][0]);
+            last[f] = written_values[f][0];
+            do begin
+                written_values[f][1] = next_random();
+                written_values[f][2] = next_random();
+            end while (!halves_apart(written_values[f][1], written_values[f][0])
+                       || !halves_apart(written_values[f][2], written_values[f][0])
+                       || !halves_apart(written_values[f][1], written_values[f][2]));
+        end
+        fields_written = 1'b1;
+
+        // Writes, and their answers in request order; a returned write
+        // leaves its register as it was
+        target = packets_received + packets;
+        writes = 0;
+        refused = 0;
+        waited = 0;
+        while (packets_received < target || pending.size() > 0) begin
+            if (packets_received < target && ring_send_queue.size() == 0) begin
+                field = writes % WRITTEN_FIELDS;
+                request = make_frame(1'b0, 7'd0, 4'd0, COMMAND_WRITE, written_address[field],
+                                     written_values[field][1 + writes / WRITTEN_FIELDS % 2]);
+                ring_send(request);
+                pending.push_back(request);
+                writes++;
+            end
+            @(posedge ring_clk);
+            waited++;
+            while (ring_received.size() > 0) begin
+                frame = ring_received.pop_front();
+                seen = ring_received_cycle.pop_front();
+                found = 1'b0;
+                waited = 0;
+                for (int i = 0; i < pending.size() && !found; i++) begin
+                    returned = pending[i];
+                    returned[7] = 1'b1;
+                    returned[15:12] = 4'd1;
+                    if (frame == returned) begin
+                        found = 1'b1;
+                        refused++;
+                        pending.delete(i);
+                    end
+                end
+                if (!found && pending.size() > 0
+                        && frame == response_frame(COMMAND_WRITE, pending[0][23:16], pending[0][55:24])) begin
+                    found = 1'b1;
+                    for (int f = 0; f < WRITTEN_FIELDS; f++)
+                        if (written_address[f] == pending[0][23:16])
+                            last[f] = pending[0][55:24];
+                    void'(pending.pop_front());
+                end
+                if (!found)
+                    fail($sformatf("header field writes: frame %h on ring_out answers no write", frame));
+            end
+            if (waited > 400) begin
+                fail($sformatf("header field writes: %0d writes unanswered", pending.size()));
+                break;
+            end
+        end
+
+        for (int f = 0; f < WRITTEN_FIELDS; f++)
+            check_register(written_address[f], last[f]);
+        $display("header field writes: %0d writes, %0d returned, fields checked in %0d packets", writes, refused,
+                 written_packets);
+    endtask
+
+    // Fragments of 1 to 6 bytes right behind a read or a write, or a few
+    // idle cycles later, with hop counts of 0 to 3. The node must drop every
+    // fragment, so its answer leaves with idle cycles on both sides and the
+    // fragment's bytes never reach the next node.
+    task automatic fragments_after_requests();
+        frame_t      request;
+        frame_t      fragment;
+        frame_t      frame;
+        frame_t      expected;
+        logic [1:0]  command;
+        logic [31:0] data;
+        logic [31:0] written;
+        longint      seen;
+        bit          found;
+        int          gap;
+
+        written = '0;
+        for (int bytes = 1; bytes <= 6; bytes++) begin
+            for (int kind = 0; kind < 4; kind++) begin
+                command = kind % 2 == 0 ? COMMAND_READ : COMMAND_WRITE;
+                data = next_random();
+                if (command == COMMAND_WRITE) begin
+                    request = make_frame(1'b0, 7'd0, 4'd0, COMMAND_WRITE, 8'h0A, data);
+                    expected = response_frame(COMMAND_WRITE, 8'h0A, data);
+                    written = data;
+                end else begin
+                    request = make_frame(1'b0, 7'd0, 4'd0, COMMAND_READ, ADDRESS_ID, data);
+                    expected = response_frame(COMMAND_READ, ADDRESS_ID, ID_VALUE);
+                end
+                fragment = make_frame(1'b0, 7'(kind), 4'd0, 2'(next_random()), 8'(next_random()), next_random());
+                gap = kind < 2 ? 0 : int'(random_range(1, 3));
+                ring_send(request);
+                repeat (gap)
+                    ring_send_idle();
+                ring_send(fragment, bytes);
+                ring_take(frame, seen, found);
+                if (!found)
+                    fail($sformatf("request %h with a %0d-byte fragment %0d cycles behind not answered",
+                                   request, bytes, gap));
+                else if (frame != expected)
+                    fail($sformatf("request %h with a %0d-byte fragment %0d cycles behind answered %h, expected %h",
+                                   request, bytes, gap, frame, expected));
+                ring_expect_quiet(16, $sformatf("%0d-byte fragment", bytes));
+            end
+        end
+        check_register(8'h0A, written);
     endtask
 
     // Requests at hop 0 mixed with passing frames, with no gap between them:
@@ -1956,8 +2167,153 @@ module bagnoli_venc_tb;
         drain();
     endtask
 
+    // Ring resets in traffic
+    //
+    // Frames for other nodes run back to back through a reset of the ring
+    // node, and the release falls on each byte of a frame in turn. The first
+    // seven rounds send 05 01 0A 00 02 0A nn, whose bytes from byte 3 on
+    // would read as a write to PT_OFFSET_HI for this node, and the last seven
+    // send random frames. Every frame on ring_out must be a frame sent in the
+    // round, passed on 8 cycles later with only its hop count reduced. The
+    // frames behind the first idle cycle after the release must all pass,
+    // and no register may change.
+    localparam int TRAFFIC_ROUNDS = 7;
+    localparam int TRAFFIC_FRAMES = 10;
+    localparam int TRAFFIC_AFTER = 2;
+
+    function automatic string frame_bytes(frame_t frame);
+        string text;
+        text = $sformatf("%h", frame[7:0]);
+        for (int i = 1; i < 7; i++)
+            text = {text, $sformatf(" %h", frame[8 * i +: 8])};
+        return text;
+    endfunction
+
+    function automatic frame_t passed_on(frame_t frame);
+        if (!frame[7])
+            frame[6:0] = frame[6:0] - 7'd1;
+        return frame;
+    endfunction
+
+    function automatic frame_t traffic_frame(bit pattern, int round, int index);
+        frame_t frame;
+        if (pattern)
+            return make_frame(1'b0, 7'd5, 4'd0, COMMAND_READ, 8'h0A, {8'(16 * round + index), 24'h0A_0200});
+        frame = {24'(next_random()), 32'(next_random())};
+        if (frame[7:0] == 8'h00)
+            frame[7:0] = 8'(random_range(1, 255));
+        return frame;
+    endfunction
+
+    task automatic reset_in_traffic(bit pattern, int round);
+        frame_t frames [$];
+        bit     passed [$];
+        frame_t frame;
+        frame_t stray;
+        frame_t answer;
+        longint seen;
+        longint first;
+        longint assert_edge;
+        int     length;
+        int     position;
+        int     next;
+        int     strays;
+        int     answers;
+        bit     found;
+        real    fraction;
+
+        ring_wait_sent();
+        ring_wait(12);
+        for (int i = 0; i < TRAFFIC_FRAMES + TRAFFIC_AFTER; i++) begin
+            frames.push_back(traffic_frame(pattern, round, i));
+            passed.push_back(1'b0);
+            if (i == TRAFFIC_FRAMES)
+                ring_send_idle();
+            ring_send(frames[i]);
+        end
+
+        // The DUT samples byte k of the traffic at edge first + k. The reset
+        // is asserted a fraction of a cycle after the edge chosen so that
+        // the first edge after the release samples byte 'position' of a frame.
+        length = int'(random_range(16, 23));
+        position = round % 7;
+        fraction = real'(random_range(10, 90)) / 100.0;
+        do begin
+            @(posedge ring_clk);
+            #(1.0);
+            first = sent_cycle_of(frames[0]);
+        end while (first < 0);
+        assert_edge = first + 7 + longint'((position - length - 1 + 28) % 7);
+        while (ring_cycle < assert_edge) begin
+            @(posedge ring_clk);
+            #(1.0);
+        end
+        #(RING_PERIOD_NS * fraction - 1.0);
+        ring_rst_n = 1'b0;
+        #(RING_PERIOD_NS * real'(length));
+        ring_rst_n = 1'b1;
+        ring_wait_sent();
+        ring_wait(20);
+
+        next = 0;
+        strays = 0;
+        answers = 0;
+        while (ring_received.size() > 0) begin
+            frame = ring_received.pop_front();
+            seen = ring_received_cycle.pop_front();
+            found = 1'b0;
+            for (int i = next; i < frames.size() && !found; i++) begin
+                if (frame == passed_on(frames[i]) && seen - sent_cycle_of(frames[i]) == 8) begin
+                    found = 1'b1;
+                    passed[i] = 1'b1;
+                    next = i + 1;
+                end
+            end
+            if (!found && frame[7:0] == 8'h80) begin
+                if (answers == 0)
+                    answer = frame;
+                answers++;
+            end else if (!found) begin
+                if (strays == 0)
+                    stray = frame;
+                strays++;
+            end
+        end
+        if (strays > 0)
+            fail($sformatf("ring reset of %0d cycles released at byte %0d: %0d frames on ring_out match no frame sent, first %s",
+                           length, position, strays, frame_bytes(stray)));
+        if (answers > 0)
+            fail($sformatf("ring reset of %0d cycles released at byte %0d: %0d answers to no request, first %s",
+                           length, position, answers, frame_bytes(answer)));
+        for (int i = TRAFFIC_FRAMES; i < frames.size(); i++)
+            if (!passed[i])
+                fail($sformatf("ring reset of %0d cycles released at byte %0d: frame %s after the idle cycle lost",
+                               length, position, frame_bytes(frames[i])));
+    endtask
+
+    task automatic resets_in_traffic();
+        logic [31:0] held [21];
+        logic [31:0] data;
+
+        for (int a = 0; a <= 'h14; a++)
+            read_register(8'(a), held[a]);
+        for (int pattern = 1; pattern >= 0; pattern--) begin
+            for (int round = 0; round < TRAFFIC_ROUNDS; round++)
+                reset_in_traffic(1'(pattern), round);
+            for (int a = 0; a <= 'h14; a++) begin
+                read_register(8'(a), data);
+                if (data != held[a])
+                    fail($sformatf("register %h reads %h after ring resets in traffic, %h before", 8'(a), data,
+                                   held[a]));
+                held[a] = data;
+            end
+        end
+    endtask
+
     // Reset of the ring: the register file and the packets carry on
     task automatic run_reset_ring();
+        resets_in_traffic();
+
         ready_mode = READY_RANDOM;
         configure();
         start_stream(1'b0);
