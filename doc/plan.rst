@@ -117,7 +117,8 @@ What a reset of one domain alone does:
   also resets the MAC's transmit side.
 - ``ring_rst_n`` alone: the ring node clears, and the core sides of its two
   crossing FIFOs clear. Bytes in the node's delay line and bytes that arrive
-  while it is in reset are lost. After the release the node discards input
+  before the node's reset is released, at the second ``ring_clk`` edge after
+  ``ring_rst_n`` rises, are lost. After the release the node discards input
   bytes until the first cycle with ``ring_in_valid`` low, and recognises frames
   from the next valid byte on. The register file keeps its contents. A request
   that was queued and not yet executed is lost with no response; the
