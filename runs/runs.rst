@@ -252,3 +252,7 @@ with their failing twins.
 formally with a synchronizer that may resolve an edge late
 (``make crossing-proofs``), with a failing twin whose clear comes too late
 for the shortest reset.
+`t4 <t4_ring_header_checks.rst>`_ gives the bench checks for the ring
+node's framing of broken frames and after a ring reset, and for header
+fields torn by a register write, failing on release 1.0.1's RTL and
+passing on the repaired RTL.
