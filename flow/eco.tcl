@@ -14,9 +14,11 @@ lock_cells
 # them, 7.5 ns at ss (15 deep and 62 buffers in all for 573 loads). A net
 # whose buffers lie five or more deep loses them and gets a tree of buf_16
 # clusters of at most 16 loads instead, as the placement does for nets of
-# over 200 loads. Macro input drivers stay.
+# over 200 loads. Macro input drivers stay. A buffer here has an X output,
+# which leaves out bufinv cells (the clock tree's dummy loads among them).
 proc chain_buffer {inst} {
     expr {[regexp {__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]] &&
+        [$inst findITerm X] ne "NULL" &&
         ![string match macro_input_* [$inst getName]] && ![string match */macro_input_* [$inst getName]]}
 }
 proc chain {net depth} {
