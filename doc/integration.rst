@@ -34,6 +34,14 @@ also r6's. Run r7, the release run, built everything once more from an
 empty folder in a clean clone of the release commit 489c0d0, with the same
 sign-off figures, and its ``make handoff`` wrote the views.
 
+The current RTL and constraints are newer than release 1.0.1: the ring node
+and packet builder are repaired (commit cc3c331) and the PPI inputs are
+timed from the byte clocks at their pins (Port budgets, below). Their
+layout, run r8, has not reached sign-off, so the measured figures here are
+still release 1.0.1's, of the earlier RTL, and the PPI slack below counts
+from the mean clock arrival as release 1.0.1's constraints did. Pins,
+outline and grid are unchanged.
+
 Neighbors and pins
 ------------------
 
@@ -221,11 +229,13 @@ Port budgets
 ------------
 
 Input and output delays are set in ``flow/sdc/interfaces.sdc`` and held by
-the limits in ``signoff/bagnoli_venc.limits.toml``. Each delay counts from the
-mean clock arrival over all registers of its clock, for which the SDC takes
-the register nearest that mean as the reference, and each lane counts from
-its own byte clock. The delays are the time that the neighbor takes, so a MAC
-output delay of 8.3 ns leaves us 4.5 ns from the clock edge to the pin.
+the limits in ``signoff/bagnoli_venc.limits.toml``. Each PPI lane counts from
+its own byte clock at its pin, ``rxbyte_clk<n>``, where the PHY drives clock
+and data together, so the lane tree's insertion inside the block is ours to
+cover. Every other delay counts from the mean clock arrival over all
+registers of its clock, for which the SDC takes the register nearest that
+mean as the reference. The delays are the time that the neighbor takes, so a
+MAC output delay of 8.3 ns leaves us 4.5 ns from the clock edge to the pin.
 
 =================  ===================================  =================  ==================  ==================
 interface          ports                                clock              input max / min     output max / min
@@ -244,7 +254,9 @@ The SDC loads the MAC outputs with 50 fF and every other output with 20 fF,
 and drives every input from a ``buf_4``. The resets are bounded at 6.4 ns from their pins to the
 synchronizers, like the crossings.
 
-The slack below is from ``make port-report`` on r5c: the flow's SDC of each
+The slack below is from ``make port-report`` on r5c, with release 1.0.1's
+constraints, which timed the PPI inputs from the mean arrival of each lane
+clock at its registers (1.415 to 1.521 ns after the pin at ss, table above): the flow's SDC of each
 mode with sign-off's parasitics of r5c, read one corner and mode a session.
 Setup is taken at ss in ``func`` (in ``shift`` for the shift rows), and hold
 is the worst of the three corners.

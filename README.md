@@ -18,6 +18,20 @@ r7's GDS byte for byte.
 
 ## Status
 
+The RTL and constraints of this tree are newer than release 1.0.1's layout.
+Commit cc3c331 repairs the ring node (a frame broken by an idle cycle is
+removed, and after reset input bytes are discarded until an idle input
+cycle) and the packet builder (every header field is taken from the
+registers in one cycle), and times the PPI inputs against each byte clock
+at its pin, as the renewed lock asks. The bench checks for the three RTL
+faults fail on release 1.0.1's RTL and pass on the repaired RTL
+([record](runs/t4_ring_header_checks.rst)). The layout of the repaired
+design, run r8 ([record](runs/r8_repaired_layout.rst)), has not yet
+reached sign-off: its record gives the stages reached. Until it has, the
+layout figures in this README are those of release 1.0.1 (runs r5c to
+r7), built from the RTL before cc3c331 and with the PPI inputs timed from
+the mean clock arrival.
+
 Sign-off passes from a clean checkout, but the block is **not signed
 off**: our own core clock tree check still misses at ss. Run r6
 ([record](runs/r6_clean_rebuild.rst)) built the whole flow from an empty
@@ -78,8 +92,9 @@ sign-off's setup figure (-0.018314 ns), and on r5c's sign-off read the
 stage's +0.002 ns again. Earlier tries of the fourth and fifth stages are
 in their records.
 
-The RTL is frozen at commit 414806f (no file in `rtl/` has changed since).
-The design is 110,689 cells at synthesis; the statement of work estimated
+The RTL last changed at commit cc3c331. The flow's synthesis gives 111,593
+cells in run r8 (110,697 for release 1.0.1's RTL, which sign-off counted as
+110,689); the statement of work estimated
 37,000, the plan was corrected to 111,000 after the first synthesis (each
 slice encoder is about 41,000 cells), and the locked ceiling is 222,000.
 
@@ -119,14 +134,23 @@ Open, each with its reason in the runs named:
   all the same, and run r6 repeated it exactly (`runs/r2_second_pass.rst`).
 - Setup at ss is met by 0.002 ns only; any change of the route or of the
   parasitics should be timed again before the views are used.
-- Mutants 2, 27 and 106 of sign-off's draw survive the bench, and a bench
-  may not look inside the design. Since release 1.0.1, `make mutant-proofs`
+- Mutants 2, 27 and 107 of sign-off's draw survive the bench (107 is the
+  mutant that release 1.0.1's draw numbered 106; `tests/formal` keeps that
+  number), and a bench may not look inside the design. `make mutant-proofs`
   proves on the RTL that each changes no output of the module that holds
-  it, so that no bench can catch it (`runs/t2_mutant_proofs.rst`); the
+  it, so that no bench can catch it (`runs/t2_mutant_proofs.rst`, and again
+  on the current RTL in CI); the
   proofs rest on a model of the clock gate cell and on free SRAM read
   data, read sign-off's mutants from the RTL text rather than from its
   mutated netlists, and leave the RTL assertion in `rtl/line_window.sv`
   unproven.
+- A burst of 1 to 3 bytes leaves start words in the aligner that it drops
+  after 15 core cycles, and a simulation of the lane units alone (outside
+  the bench, not kept) lost the next burst's alignment with up to 10 lane
+  cycles of `ppi<n>_active` low between the bursts, 13 with three words of
+  lane skew. The D-PHY's least gap between bursts, about 15.4 lane cycles at
+  800 Mbit/s a lane, is longer, but by only about 1.4 lane cycles with full
+  skew.
 - The bench catches mutants 9 and 13 with one generated frame (picture
   seed 147, the only one of 359 seeds tried whose flush order reaches
   mutant 13's case); another frame may not.
@@ -168,9 +192,9 @@ are given where they show the change.
 |---|---|---|---|
 | throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r5c sign-off, goal |
 | last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r5c's final netlist, 8 seeds (r2c 5.62), and 5.62 on r7's | `make skew` in CI; `make skew-netlist` on r5c's and r7's `final.v` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 106, each proven to change no output of its module) | r5c sign-off (r1: 86.7% / 80%); proofs `make mutant-proofs` (`runs/t2_mutant_proofs.rst`) |
-| coverage, lines / branches | 90% | 99.16% / 98.79% | r5c sign-off |
-| bench runs | at most 12, under 40 s | 12 runs, 11.1 s of simulation | `signoff run --only lock,design,bench,mutants,coverage` on the tree of b459799 |
+| mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 107, each proven to change no output of its module) | t4, `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of f70a4ec (r5c: 93.3% / 95%; r1: 86.7% / 80%); proofs `make mutant-proofs` (`runs/t2_mutant_proofs.rst`) |
+| coverage, lines / branches | 90% | 99.17% / 98.80% | t4, as above (r5c 99.16% / 98.79%) |
+| bench runs | at most 12, under 40 s | 12 runs, 10.4 s of simulation | t4, as above (`runs/t4_ring_header_checks.rst`) |
 | gate simulation, synthesized and final netlists | pass | pass, 24 of 24 | r5c sign-off |
 | equivalence, RTL match, structure, crossings | pass | pass | r5c sign-off |
 | cells at synthesis | about 111,000 (corrected plan), ceiling 222,000 | 110,689 | r5c sign-off |
