@@ -198,6 +198,17 @@ figure.
      - 0 (sign-off decks)
      - 953,203 (47.43% with the macros)
      - `r7 <r7_release_run.rst>`_
+   * - r8
+     - cc3c331, resumed at 7682298
+     - the repaired RTL with the PPI inputs timed from their pins, from an
+       empty build folder; in the ECO stages (record)
+     - -1.321 (own extraction, route)
+     - -80.974
+     - 0.007 (own extraction, tt and ff)
+     - 0
+     - \-
+     - \-
+     - `r8 <r8_repaired_layout.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3
 (``build/flow/synth_cells.txt`` and ``build/flow/place_*_slack.txt``, written

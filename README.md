@@ -218,7 +218,7 @@ are given where they show the change.
 | global route overflow | none | none | r2c `grt.log` |
 | router's first pass | a few thousand | 109,853 in 8.8 min (missed); the route then converges to 0 after 17 passes, 62 min | r2c `route.log`; r6 repeated it exactly from an empty folder |
 | routing, DRC, LVS, antennas | clean | clean (r1: 17,882 router violations, 4,504 DRC markers, 1,050 LVS shorts, 197 antenna nets) | r5c sign-off |
-| CI time | about 20 minutes | 425 s, 8 passed (the mutant proofs and their twins included) | clone of commit 4a02425, `.ci/run` with an empty HOME at the lowest priority, beside the sign-off command of run r7 on 14 threads; later commits change only records and documents |
+| CI time | about 20 minutes | 665 s, 8 passed (the mutant proofs and their twins included) | clone of commit 5dc3733, `.ci/run` with an empty HOME at the lowest priority, beside the router of run r8 on 12 threads; later commits change records, documents and `flow/eco.tcl`, which CI does not run |
 | scan shift through every chain | pass | pass, 16 chains | r5c, `make scan-shift` |
 | four-state reset check, RTL and final netlist | no unknown control output | pass | r5c, `make reset-xcheck reset-xcheck-netlist` |
 
