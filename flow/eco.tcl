@@ -1,5 +1,5 @@
 # ECO on the routed database: high-fanout chains rebuilt as trees, clock
-# leaf drive, read-clock inverters and port buffers, then timing and
+# leaf, root and level-2 drive, read-clock inverters and port buffers, then timing and
 # electrical repair, with the nets it changed routed again, on parasitics
 # extracted as sign-off extracts them
 set eco_source route
@@ -112,6 +112,37 @@ foreach name $leaves {
     replace_cell $name sky130_fd_sc_hd__clkbuf_8
 }
 puts "[llength $leaves] leaf buffers now clkbuf_8"
+
+# Root and level-2 drive
+# The tree's balancing chose each root and level-2 cell on parasitics
+# estimated from the placement. On r8's route, clock_root_6, a clkbuf_4,
+# had 2.532 ns of output slew at ss, over the SDC's 1.5 ns limit, and the
+# 201 registers behind it were clocked up to 5.936 ns after the edge, the
+# others by 4.5 ns; as a clkbuf_16 on the same wires it left 3.418 to
+# 4.493 ns. A root or level-2 buffer over the limit at the slow corner
+# becomes a clkbuf_16.
+proc slow_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set scenes [list [sta::find_scene slow]]
+    return [expr {max([sta::Vertex_slew_scenes_string $vertex rise $scenes max 0 4],
+        [sta::Vertex_slew_scenes_string $vertex fall $scenes max 0 4])}]
+}
+set upsized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_root_* $name] && ![string match clock_level2_* $name]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"} {
+        continue
+    }
+    set slew [slow_slew [get_pins $name/X]]
+    if {$slew > 1.5} {
+        lappend upsized [format "%s (%s, %.3f ns)" $name [[$inst getMaster] getName] $slew]
+        replace_cell $name sky130_fd_sc_hd__clkbuf_16
+    }
+}
+puts "[llength $upsized] root and level-2 buffers now clkbuf_16: [join $upsized {, }]"
 
 # Read-clock inverters
 # Each clkinv_16 beside a macro's clk1 drives the pin and the 32 read-side

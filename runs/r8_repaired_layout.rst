@@ -44,7 +44,10 @@ Times are from the stage logs' dates.
        routed to none again; no antenna violation left
    * - first ECO stage
      - \-
-     - stopped after its first extraction (below)
+     - stopped after its first extraction (below); with 7682298, 60.0
+   * - second ECO stage
+     - 32.5
+     - \-
 
 The first ECO stage timed the route on its own extraction at each corner,
 then stopped:
@@ -67,3 +70,63 @@ name matched a buffer's as a buffer; the clock tree of this design has 23
 the X pin, and ``make gds JOBS=14`` resumed in the same clone at 22:15 UTC
 from the first ECO stage, every earlier stage being kept by its content
 stamp.
+
+ECO stages on the repaired design
+---------------------------------
+
+Each stage prints the route's figures on its own extraction, ``func`` mode,
+setup and hold per corner:
+
+.. code-block:: text
+
+   == repair   (first stage, after its repair and reroute)
+   slow     setup WNS  -4.176 TNS  -319.377  hold WNS   0.203 TNS    0.000
+   typical  setup WNS   2.139 TNS     0.000  hold WNS   0.073 TNS    0.000
+   fast     setup WNS   2.733 TNS     0.000  hold WNS   0.045 TNS    0.000
+   slew violations 407, capacitance violations 43
+   core_clk registers, repair: 3.425 to 6.124 ns at the slow corner, skew 2.699 ns
+
+   == fix      (second stage)
+   slow     setup WNS  -3.397 TNS  -101.772  hold WNS   0.081 TNS    0.000
+   typical  setup WNS   2.073 TNS     0.000  hold WNS   0.085 TNS    0.000
+   fast     setup WNS   2.649 TNS     0.000  hold WNS   0.050 TNS    0.000
+   slew violations 212, capacitance violations 27
+   core_clk registers, fix: 3.428 to 5.924 ns at the slow corner, skew 2.496 ns
+
+Release 1.0.1's route read -6.995 ns after the first stage and -1.060 ns
+after the second (``r3_eco.rst``), with the core tree at 3.539 to 4.615
+ns. Hold is met at every corner on these extractions, the PPI inputs from
+their pins included.
+
+The core tree
+-------------
+
+The core tree of this route reaches its registers 3.400 to 5.936 ns after
+the edge at ss, against 3.536 to 4.617 ns on release 1.0.1's route. A
+trace of the clock paths on ``route.odb`` with the first ECO stage's
+extraction at ss (a session outside the flow, not kept) gave:
+
+- 7,302 registers between 3.5 and 4.0 ns and 3,361 between 4.0 and 4.5 ns,
+  but 201 between 5.0 and 6.0 ns, all of ``u_slice0/u_loop`` (the group
+  and result registers and the line window's read address among them);
+- the latest registers traced run through ``clock_root_6``, a ``clkbuf_4``
+  whose output slew is 2.532 ns (over the 1.5 ns limit of the SDC) and
+  which is 1.1 ns later than the other roots (1.78 to 2.41 ns), then
+  ``clock_level2_29`` (out at 4.833 ns, the other level-2 buffers at 2.64
+  to 3.59 ns).
+
+``flow/cts.tcl`` gives each root and level buffer the cell that balances
+its branch on parasitics estimated from the placement, and chose a
+``clkbuf_4`` for ``clock_root_6``; on the routed wire that cell is far
+slower than the estimate. The later branch costs the launch from those
+registers about 2.4 ns, which matches the gap between this route's
+setup figure after the second stage and release 1.0.1's. In the same session, with
+``clock_root_6`` replaced by a ``clkbuf_16`` on the same wires and
+extraction, the core registers read 3.418 to 4.493 ns (the root's output
+at 1.948 ns, ``clock_level2_29``'s at 3.237 ns); the setup figure of the
+route itself was unchanged (-1.324 ns), its worst path lying elsewhere.
+None of the later ECO stages resizes a root, so the run was stopped by
+hand at 00:05 UTC in the third ECO stage, and commit (below) adds to the
+first ECO stage a step that makes every root or level-2 buffer over the
+SDC's 1.5 ns slew limit at ss a ``clkbuf_16``. ``make gds JOBS=14`` then
+resumed from the first ECO stage, the route being kept.
