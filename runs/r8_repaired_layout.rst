@@ -126,7 +126,7 @@ extraction, the core registers read 3.418 to 4.493 ns (the root's output
 at 1.948 ns, ``clock_level2_29``'s at 3.237 ns); the setup figure of the
 route itself was unchanged (-1.324 ns), its worst path lying elsewhere.
 None of the later ECO stages resizes a root, so the run was stopped by
-hand at 00:05 UTC in the third ECO stage, and commit 671f278 adds to the
+hand at 23:56 UTC in the third ECO stage, and commit 671f278 adds to the
 first ECO stage a step that makes every root or level-2 buffer over the
 SDC's 1.5 ns slew limit at ss a ``clkbuf_16``. ``make gds JOBS=14`` then
 resumed from the first ECO stage, the route being kept.

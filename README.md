@@ -126,6 +126,15 @@ and on the final netlist; the hand-off views.
 
 Open, each with its reason in the runs named:
 
+- The layout of the repaired RTL with the PPI inputs timed from their pins
+  (run r8, `runs/r8_repaired_layout.rst`) has not reached sign-off. Its
+  route is clean, and hold is met at every corner on the ECO stages' own
+  extraction, the PPI inputs included (+0.081 ns at ss after the second
+  ECO stage), but one root of the core tree came out 1.1 ns late and the
+  setup figure at ss stood at -3.397 ns after the second ECO stage. Since
+  commit 671f278 the first ECO stage gives such a root a `clkbuf_16`, and
+  r8 resumed from that stage.
+
 - The core clock tree: insertion up to 4.666 ns and skew 1.123 ns at ss
   against 3.5 and 0.6 ns, after four attempts (`signoff/pending`,
   `runs/r4_eco_final.rst`).
