@@ -118,9 +118,7 @@ extraction at ss (a session outside the flow, not kept) gave:
 ``flow/cts.tcl`` gives each root and level buffer the cell that balances
 its branch on parasitics estimated from the placement, and chose a
 ``clkbuf_4`` for ``clock_root_6``; on the routed wire that cell is far
-slower than the estimate. The later branch costs the launch from those
-registers about 2.4 ns, which matches the gap between this route's
-setup figure after the second stage and release 1.0.1's. In the same session, with
+slower than the estimate. In the same session, with
 ``clock_root_6`` replaced by a ``clkbuf_16`` on the same wires and
 extraction, the core registers read 3.418 to 4.493 ns (the root's output
 at 1.948 ns, ``clock_level2_29``'s at 3.237 ns); the setup figure of the
@@ -130,3 +128,25 @@ hand at 23:56 UTC in the third ECO stage, and commit 671f278 adds to the
 first ECO stage a step that makes every root or level-2 buffer over the
 SDC's 1.5 ns slew limit at ss a ``clkbuf_16``. ``make gds JOBS=14`` then
 resumed from the first ECO stage, the route being kept.
+
+The first ECO stage with the root step (commit 671f278) printed, after
+``1 root and level-2 buffers now clkbuf_16: clock_root_6
+(sky130_fd_sc_hd__clkbuf_4, 2.532 ns)``:
+
+.. code-block:: text
+
+   == repair
+   slow     setup WNS  -4.079 TNS  -341.064  hold WNS   0.204 TNS    0.000
+   typical  setup WNS   2.144 TNS     0.000  hold WNS   0.073 TNS    0.000
+   fast     setup WNS   2.734 TNS     0.000  hold WNS   0.046 TNS    0.000
+   slew violations 449, capacitance violations 45
+   core_clk registers, repair: 3.441 to 4.931 ns at the slow corner, skew 1.490 ns
+
+The stage took 62 minutes (23:57 to 00:59 UTC). The late branch is gone
+(skew 1.490 ns against 2.699 ns without the step), but the setup figure
+after this stage is about that of the stage without it (-4.176 ns), so
+the root was not what held setup here; release 1.0.1's route read
+-6.995 ns at this point and the second stage brought it to -1.060 ns.
+The second ECO stage had started when the run was stopped at 01:00 UTC,
+at the end of this session; its database and the later ones are not
+built, and the stages from the second ECO stage on have to run again.

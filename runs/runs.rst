@@ -199,11 +199,12 @@ figure.
      - 953,203 (47.43% with the macros)
      - `r7 <r7_release_run.rst>`_
    * - r8
-     - cc3c331, resumed at 7682298
+     - cc3c331, resumed at 7682298 and 1ae6b7f
      - the repaired RTL with the PPI inputs timed from their pins, from an
-       empty build folder; in the ECO stages (record)
-     - -1.321 (own extraction, route)
-     - -80.974
+       empty build folder; route clean, first ECO stage (again with the
+       root drive step of 671f278), stopped in the second (record)
+     - -1.321 (own extraction, route); -4.079 after the first ECO stage
+     - -80.974; -341.064
      - 0.007 (own extraction, tt and ff)
      - 0
      - \-

@@ -132,8 +132,10 @@ Open, each with its reason in the runs named:
   extraction, the PPI inputs included (+0.081 ns at ss after the second
   ECO stage), but one root of the core tree came out 1.1 ns late and the
   setup figure at ss stood at -3.397 ns after the second ECO stage. Since
-  commit 671f278 the first ECO stage gives such a root a `clkbuf_16`, and
-  r8 resumed from that stage.
+  commit 671f278 the first ECO stage gives such a root a `clkbuf_16`: run
+  again, it brought the core registers to 3.441 to 4.931 ns at ss, with
+  setup at -4.079 ns after that stage (-4.176 without the step). The
+  second and later ECO stages have not run on it.
 
 - The core clock tree: insertion up to 4.666 ns and skew 1.123 ns at ss
   against 3.5 and 0.6 ns, after four attempts (`signoff/pending`,
