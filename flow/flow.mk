@@ -9,7 +9,7 @@ FLOW_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(fo
 FLOW_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach macro,$(FLOW_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco eco-fix eco-route eco-final eco-buffer final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
+.PHONY: synth floorplan pdn scan gpl flow-gpl place flow-place stitch cts grt route eco eco-fix eco-route eco-final eco-buffer eco-close final gds gds-image sram-paths sram-paths-bad flow pin-orders check-floorplan check-floorplan-bad
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -28,6 +28,7 @@ eco-fix: $(FLOW_DIR)/eco_fix.odb
 eco-route: $(FLOW_DIR)/eco_route.odb
 eco-final: $(FLOW_DIR)/eco_final.odb
 eco-buffer: $(FLOW_DIR)/eco_buffer.odb
+eco-close: $(FLOW_DIR)/eco_close.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 flow: gds
@@ -179,9 +180,18 @@ $(FLOW_DIR)/eco_buffer.inputs: FORCE $(FLOW_DIR)/eco_final.odb
 $(FLOW_DIR)/eco_buffer.odb: $(FLOW_DIR)/eco_buffer.inputs
 	$(call run_stage,eco_buffer,$(OPENROAD) flow/eco_buffer.tcl)
 
+# Input port nets near their slew limit buffered beside their pins, and hold
+# repaired with the interface references that the extraction gives
+$(FLOW_DIR)/eco_close.inputs: FORCE $(FLOW_DIR)/eco_buffer.odb
+	$(call content_stamp,$(FLOW_DIR)/eco_buffer.odb flow/eco_close.tcl flow/eco_common.tcl flow/extract.tcl \
+		flow/settings.tcl $(wildcard flow/sdc/*.sdc))
+
+$(FLOW_DIR)/eco_close.odb: $(FLOW_DIR)/eco_close.inputs
+	$(call run_stage,eco_close,$(OPENROAD) flow/eco_close.tcl)
+
 # Filler and the final database, netlist and DEF, from the last ECO stage's
 # database (FINAL_SOURCE=route takes the route's, as release 1.0 did)
-FINAL_SOURCE ?= eco_buffer
+FINAL_SOURCE ?= eco_close
 $(FLOW_DIR)/final.inputs: FORCE $(FLOW_DIR)/$(FINAL_SOURCE).odb
 	$(call content_stamp,$(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/settings.tcl)
 
