@@ -64,7 +64,7 @@ proc port_buffers {} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set x [expr {min(max($x, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
         set y [expr {min(max($y, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
-        buffer_clusters [list $sinks] sky130_fd_sc_hd__buf_8 $net [$bterm getName]_port SIGNAL [list $x $y]
+        buffer_clusters [list $sinks] sky130_fd_sc_hd__buf_8 $net [$bterm getName]_port [list $x $y] SIGNAL
         puts [format "%s: %d sinks, %.3f ns at ss, behind a buf_8 at (%.1f, %.1f) um" [$bterm getName] \
             [llength $sinks] $worst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         incr added

@@ -43,11 +43,16 @@ Times are from the stage logs' dates.
        109,853); none after 17 passes, then two antenna rounds, each
        routed to none again; no antenna violation left
    * - first ECO stage
-     - \-
-     - stopped after its first extraction (below); with 7682298, 60.0
-   * - second ECO stage
-     - 32.5
-     - \-
+     - 62.0
+     - with the root drive step of 671f278 (earlier tries below); setup
+       -4.079 ns at ss on its own extraction
+   * - second to fifth ECO stages
+     - 32.0, 19.5, 44.8, 40.8
+     - setup -2.044, -1.434, -0.098, then +0.105 ns at ss on the stages'
+       own extraction; two pins over their slew limit left (below)
+   * - final database and GDS
+     - 1.0
+     - written from the fifth stage; replaced after the sixth (below)
 
 The first ECO stage timed the route on its own extraction at each corner,
 then stopped:
@@ -147,6 +152,92 @@ The stage took 62 minutes (23:57 to 00:59 UTC). The late branch is gone
 after this stage is about that of the stage without it (-4.176 ns), so
 the root was not what held setup here; release 1.0.1's route read
 -6.995 ns at this point and the second stage brought it to -1.060 ns.
-The second ECO stage had started when the run was stopped at 01:00 UTC,
-at the end of this session; its database and the later ones are not
-built, and the stages from the second ECO stage on have to run again.
+The session ended at 01:00 UTC during the second ECO stage.
+
+The later ECO stages
+--------------------
+
+In the next session, ``make gds JOBS=14`` resumed in the same clone at
+722f5a7 (01:37 UTC), every stage up to the first ECO stage being kept by
+its content stamp. A trace of the first stage's database on its own
+extraction at ss (a session outside the flow, not kept) showed why setup
+stood at -4.079 ns: the worst paths ran from registers that the stage's
+chain rebuild had left driving long wires alone
+(``u_slice0/u_loop/u_history_match/later_reg``, 0.375 pF, 1.94 ns;
+``u_pixel_fetch/group_flat_reg``, 0.902 pF, 3.01 ns;
+``u_group_predictor/magnitude[53]_reg``, 0.824 pF, 4.82 ns) and through
+small gates on wires of 0.1 to 0.17 pF, which are the nets that the
+fourth and fifth stages repair. The stages then printed:
+
+.. code-block:: text
+
+   == fix      (second stage, 01:37 to 02:09 UTC)
+   slow     setup WNS  -2.044 TNS   -68.682  hold WNS   0.096 TNS    0.000
+   slew violations 201, capacitance violations 26
+   core_clk registers, fix: 3.444 to 4.499 ns at the slow corner, skew 1.054 ns
+
+   == open nets routed   (third stage, 188 nets routed, to 02:28 UTC)
+   slow     setup WNS  -1.434 TNS   -51.595  hold WNS   0.201 TNS    0.000
+   slew violations 218, capacitance violations 30
+
+   fourth stage (to 03:13 UTC): trunk end over 36 roots, 82 clkbuf_8
+   behind the read-clock inverters, 8 leaf buffers removed, then
+   == final_a  slow setup WNS -0.985 TNS -5.719
+   == final_b  slow setup WNS -0.821 TNS -1.690
+   == final_c  slow setup WNS -0.098 TNS -0.246  hold WNS 0.212
+               slew violations 139, capacitance violations 24
+
+   fifth stage (to 03:54 UTC)
+   round buffer_a: 3 heavy drivers buffered
+   round buffer_a: 44 nets over their limits, 16 of them detouring, 79 buffers
+   == buffer_a slow setup WNS -0.761 TNS -17.472
+   round buffer_b: 15 nets over their limits, 10 of them detouring, 17 buffers
+   == buffer_b slow setup WNS  0.108 TNS 0.000
+   round buffer_c: 4 nets over their limits, 0 of them detouring, 4 buffers
+   == buffer_c
+   slow     setup WNS   0.105 TNS     0.000  hold WNS   0.201 TNS    0.000
+   typical  setup WNS   1.696 TNS     0.000  hold WNS   0.106 TNS    0.000
+   fast     setup WNS   2.367 TNS     0.000  hold WNS   0.050 TNS    0.000
+   slew violations 2, capacitance violations 0
+   core_clk registers, buffer_c: 3.484 to 4.766 ns at the slow corner, skew 1.282 ns
+
+The two pins left over their slew limit were ``test_mode_buffer251/A`` and
+an antenna diode beside it, at 1.55 ns against 1.5 at ss. The final
+database and GDS were written at 03:55 UTC, and
+``signoff run signoff/bagnoli_venc.toml --only electrical,slack -j 6`` with
+its own output folder (03:57 to 04:06 UTC, not a sign-off run) printed:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 554 s
+         fail slew/func/ss_100C_1v60: 2 pins over; worst test_mode_buffer251/A 1.545 ns (at most 1.5), ANTENNA_1122/DIODE 1.545 ns (at most 1.5)
+         fail slew/shift/ss_100C_1v60: 2 pins over; worst test_mode_buffer251/A 1.545 ns (at most 1.5), ANTENNA_1122/DIODE 1.545 ns (at most 1.5)
+   FAIL  slack        40 of 42 items passed, 554 s
+         fail hold/func/ss_100C_1v60: -0.002844 ns (at least 0), mac_ptp_time[15] to u_input_store/ptp_time_q[15]_reg/D; 2 of 27076 endpoints miss, by 0.005455 ns in all
+         fail hold/shift/ss_100C_1v60: -0.002844 ns (at least 0), mac_ptp_time[15] to u_input_store/ptp_time_q[15]_reg/D; 2 of 27076 endpoints miss, by 0.005455 ns in all
+   figures: period_ns=12.8 setup_slack_ns=0.10486 hold_slack_ns=-0.002844
+
+Both misses come from what the five stages do not look at:
+
+- ``test_mode``'s only sink is the buffer that global placement put 583 um
+  from the pin (0.339 pF of wire on the port's net). The fifth stage
+  buffers nets over their limits only where a cell drives them, so it
+  passed over a net that a port drives.
+- Sign-off takes as the MAC ports' reference the register nearest the mean
+  clock arrival on its extraction (``u_slice1/u_mux/rb_wr_data[19]_reg``,
+  3.632 ns at ss). Every ECO stage reads the constraints before its
+  extraction (``flow/eco_common.tcl``), so ``at_mean_arrival`` chose its
+  reference on unloaded wires, and the stages read the same path at
+  +0.341 ns. In a session outside the flow on the fifth stage's database
+  and extraction, reading the constraints again after the parasitics gave
+  the sign-off reference and -0.0018 ns at ``ptp_time_q[15]``, with
+  ``ptp_time_q[4]`` at -0.0015 ns and eight more of the ``ptp_time_q``
+  registers within 0.021 ns.
+
+Commit 1d7b5ea adds a sixth ECO stage, ``flow/eco_close.tcl``
+(``make eco-close``), whose database is now the final one: it reads the
+constraints again on its extraction, puts a ``buf_8`` beside the pin of
+each input port whose sinks see more than 1.2 ns of slew at ss, and
+repairs hold with a margin of 0.05 ns. ``make gds JOBS=14`` ran it in a
+fresh clone of 1d7b5ea at ``/work``'s level with ``build/`` linked to the
+same folder, every earlier stage being kept by its content stamp.
