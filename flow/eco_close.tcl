@@ -1,5 +1,5 @@
-# Sixth ECO stage: port nets and interface hold on the references that
-# sign-off takes
+# Sixth ECO stage: read-clock inputs, port nets and interface hold on the
+# references that sign-off takes
 #
 # The fifth stage buffers nets over their limits only where a cell drives
 # them, and every stage reads the constraints before the parasitics
@@ -11,7 +11,8 @@
 # been placed 583 um from the pin) and two mac_ptp_time inputs 0.003 ns
 # short of hold at ss against its reference, which the stages had timed
 # against another register and read +0.201 ns. This stage reads the
-# constraints again on its own extraction, buffers each input port's net
+# constraints again on its own extraction, moves read-clock inverters on
+# late branches (below), buffers each input port's net
 # whose sinks see more than 80% of the slew limit at ss beside its pin,
 # repairs hold with margin, and routes the changed nets again.
 set eco_source eco_buffer
@@ -72,10 +73,75 @@ proc port_buffers {} {
     return $added
 }
 
+# Read-clock inverters on late branches
+# Each SRAM reads on the inverted clock of an inverter beside it, and its
+# read-data capture registers are port registers of core_clk, which
+# sign-off holds within 0.5 ns of their mean. On r8's route the inverter of
+# u_slice0/u_line_buffer took its input from a level-1 buffer behind
+# clock_root_6 and clock_level2_29, at 3.954 ns at ss against 3.511 to
+# 3.651 ns at the other inverters traced, and sign-off found its
+# dout1_q[5] register 0.709 ns after the mean. An inverter whose input
+# arrives more than 0.25 ns after the median of all read-clock inverters'
+# inputs at ss takes its input instead from the nearest level-1 clock net
+# that arrives by that median.
+proc read_clock_inputs {} {
+    set block [ord::get_db_block]
+    set inverters {}
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {[string match */u_read_clock [$inst getName]] && [string match *__clkinv_* [[$inst getMaster] getName]]} {
+            set arrival [latency [get_pins [$inst getName]/A]]
+            lappend inverters [list $inst $arrival]
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set level1 {}
+    foreach inst [$block getInsts] {
+        if {[string match clock_level1_* [$inst getName]]} {
+            set arrival [latency [get_pins [$inst getName]/X]]
+            if {$arrival <= $median} {
+                lappend level1 [list $inst $arrival]
+            }
+        }
+    }
+    set moved 0
+    foreach entry $inverters {
+        lassign $entry inverter arrival
+        if {$arrival <= $median + 0.25} {
+            continue
+        }
+        lassign [[$inverter findITerm A] getAvgXY] found x y
+        set best ""
+        foreach candidate $level1 {
+            lassign [[[lindex $candidate 0] findITerm X] getAvgXY] found other_x other_y
+            set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list [lindex $candidate 0] $distance [lindex $candidate 1]]
+            }
+        }
+        if {$best eq ""} {
+            error "no level-1 clock net arrives by [format %.3f $median] ns for [$inverter getName]"
+        }
+        lassign $best buffer distance new_arrival
+        set input [$inverter findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect [[$buffer findITerm X] getNet]
+        puts [format "%s: input at %.3f ns at ss (median %.3f), moves from %s to %s (%.3f ns), %.0f um away" \
+            [$inverter getName] $arrival $median [$old getName] [$buffer getName] $new_arrival \
+            [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+        incr moved
+    }
+    return $moved
+}
+
 set before [signatures]
 lock_cells
 set_routing_layers -signal $signal_layers -clock met2-met4
 global_route -start_incremental -allow_congestion
+puts "[read_clock_inputs] read-clock inverters moved to an earlier branch"
 puts "[port_buffers] input port nets buffered beside their pins"
 
 set_dont_use $dont_use_cells

@@ -51,6 +51,7 @@ load_ff = 20
 name = "ppi*"
 modes = ["shift"]
 input_ns = [1.0, 9.0]
+against = "pin"
 
 [[timing.port]]
 name = "mac_*"
