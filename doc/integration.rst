@@ -9,37 +9,22 @@ to place, clock, power and test the block. Ports and what is seen at them are
 specified in the interface description, and the design itself in the
 specification.
 
-Measured figures come from run r5c, the current build: release 1.0's
-route of run r2c, repaired by five ECO stages on the routed database
-(timing, slew and hold repair, clock leaf and port-buffer changes, a buffer
-at the core trunk's end, clock buffers on the SRAM read clocks, and buffers
-on the nets over their limits). The pins, the outline and the grid are
-those of release 1.0. Run r5c passes the sign-off command
-(``SIGNOFF PASS``), while our own core clock tree check still misses at ss
-(below). Every table of measured figures names its run; where a figure of
-release 1.0's run r2c or of run r1, the first full pass, is given beside
-it, it says so.
+Measured figures come from run r8, the current build: the RTL of commit
+cc3c331 laid out from an empty build folder, its route repaired by six ECO
+stages on the routed database (timing, slew and hold repair, clock root,
+leaf and port-buffer changes, a buffer at the core trunk's end, clock
+buffers on the SRAM read clocks, buffers on the nets over their limits,
+and buffers at input ports with hold repaired against the interface
+references that sign-off takes). The pins, the outline and the grid are
+those of release 1.0. Run r8 @@R8_SIGNOFF@@, while our own core clock tree
+check still misses at ss (below). Every table of measured figures names
+its run; where a figure of an earlier run is given beside it, it says so.
 
-Release 1.0.1 (not signed off, for the core clock tree below) is the
-released version. Its database is r5c's, built again by run r6, and its
-hand-off views are the ones ``make handoff`` writes from it; those match
-the tables below. It replaces release 1.0 (run r2c), whose RTL, pins,
-outline and power grid it keeps, so that release's views are superseded.
-Run r5c took its stages up to the route, and the first three ECO stages,
-from their content stamps rather than from one build out of an empty
-folder. That rebuild, run r6, has since run every stage from an empty
-folder in a fresh clone and given r5c's databases byte for byte, the same
-``SIGNOFF PASS`` and the same own-check tables, so every r5c figure here is
-also r6's. Run r7, the release run, built everything once more from an
-empty folder in a clean clone of the release commit 489c0d0, with the same
-sign-off figures, and its ``make handoff`` wrote the views.
-
-The current RTL and constraints are newer than release 1.0.1: the ring node
-and packet builder are repaired (commit cc3c331) and the PPI inputs are
-timed from the byte clocks at their pins (Port budgets, below). Their
-layout, run r8, has not reached sign-off, so the measured figures here are
-still release 1.0.1's, of the earlier RTL, and the PPI slack below counts
-from the mean clock arrival as release 1.0.1's constraints did. Pins,
+Release 1.0.1 (commit 489c0d0, runs r5c to r7) is the previous released
+version. Its RTL has the ring node and packet builder faults that commit
+cc3c331 repairs, and its constraints timed the PPI inputs from the lane
+trees' mean arrival rather than from the byte clocks at the pins. The
+views that ``make handoff`` writes from this tree replace its views; pins,
 outline and grid are unchanged.
 
 Neighbors and pins
@@ -111,17 +96,17 @@ The table gives the clock arrival at the register clock pins of each domain,
 from the clock pin of the block, as ``make clock-tree`` measures it with
 sign-off's parasitics in ``func`` mode.
 
-.. table:: Insertion delay and skew, run r5c (ns)
+.. table:: Insertion delay and skew, run r8 (ns)
 
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
    clock            ss min   ss mean  ss max   ss skew  tt mean  tt skew  ff mean  ff skew
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
-   ``core_clk``     3.543    4.069    4.666    1.123    2.241    0.589    1.455    0.353
-   ``rxbyte_clk0``  1.445    1.483    1.505    0.060    0.838    0.034    0.569    0.024
-   ``rxbyte_clk1``  1.415    1.436    1.461    0.046    0.811    0.026    0.550    0.017
-   ``rxbyte_clk2``  1.428    1.443    1.459    0.031    0.817    0.019    0.553    0.014
-   ``rxbyte_clk3``  1.434    1.487    1.521    0.087    0.840    0.049    0.570    0.033
-   ``ring_clk``     2.070    2.322    2.571    0.500    1.322    0.272    0.872    0.170
+   ``core_clk``     3.484    4.014    4.766    1.282    2.216    0.889    1.438    0.618
+   ``rxbyte_clk0``  1.446    1.476    1.502    0.057    0.834    0.032    0.567    0.022
+   ``rxbyte_clk1``  1.405    1.428    1.457    0.052    0.807    0.029    0.547    0.020
+   ``rxbyte_clk2``  1.457    1.486    1.518    0.060    0.841    0.034    0.570    0.024
+   ``rxbyte_clk3``  1.440    1.471    1.492    0.051    0.831    0.026    0.565    0.018
+   ``ring_clk``     2.128    2.207    2.435    0.307    1.256    0.161    0.829    0.103
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
 
 The 16 SRAM clock pins on ``core_clk`` see 3.518 to 4.464 ns at ss. Run r5c
@@ -150,15 +135,15 @@ their timed paths: the 74 registers that take ``mac_tx_ready`` and
 ``mac_tx_data``, ``mac_tx_last`` and ``mac_tx_valid`` (``mac_tx_keep`` is
 constant).
 
-.. table:: core_clk arrival at the MAC port registers, run r5c, ``make port-report`` (ns)
+.. table:: core_clk arrival at the MAC port registers, run r8, ``make port-report`` (ns)
 
    ======  ===============  =========  =========  =========  ======  ==================
    corner  mean over all    MAC ports  MAC ports  MAC ports  spread  output registers
            registers        min        mean       max                only, mean
    ======  ===============  =========  =========  =========  ======  ==================
-   ss      4.069            3.880      4.201      4.290      0.410   4.271
-   tt      2.241            2.158      2.325      2.366      0.208   2.356
-   ff      1.455            1.413      1.498      1.517      0.104   1.511
+   ss      4.014            3.952      4.339      4.438      0.485   4.325
+   tt      2.216            2.180      2.415      2.492      0.311   2.397
+   ff      1.438            1.422      1.550      1.605      0.184   1.535
    ======  ===============  =========  =========  =========  ======  ==================
 
 These are late arrivals of the rising edge, measured as ``make clock-tree``
@@ -177,14 +162,14 @@ Sign-off holds every port register of ``core_clk`` (85 in ``func``, SRAM
 read-data registers among them) within 0.5 ns of their mean, and r5c meets
 it:
 
-.. table:: core_clk port registers, run r5c sign-off (ns)
+.. table:: core_clk port registers, run r8 sign-off (ns)
 
    ======  ==============================  ===============  ===============================================
    corner  mean over the port registers    worst from mean  worst register
    ======  ==============================  ===============  ===============================================
-   ss      3.876                           0.341            ``u_slice1/u_rate_buffer/dout1_q[11]_reg``
-   tt      2.134                           0.152            ``u_input_store/entry_timestamp[38]_reg``
-   ff      1.385                           0.103            ``u_talker/u_tx_buffer0/dout1_q[0]_reg``
+   ss      3.823                           0.709            ``u_slice0/u_line_buffer/dout1_q[5]_reg``
+   tt      2.11                            0.575            ``u_slice0/u_line_buffer/dout1_q[5]_reg``
+   ff      1.37                            0.417            ``u_slice0/u_line_buffer/dout1_q[5]_reg``
    ======  ==============================  ===============  ===============================================
 
 Run r2c read 0.344 ns at ss and run r1 missed the limit with 1.458 ns at ss,
@@ -261,20 +246,19 @@ mode with sign-off's parasitics of r5c, read one corner and mode a session.
 Setup is taken at ss in ``func`` (in ``shift`` for the shift rows), and hold
 is the worst of the three corners.
 
-.. table:: Slack left at the ports, run r5c (ns)
+.. table:: Slack left at the ports, run r8, ``make port-report`` (ns)
 
    =================  =========  ================================  ======  =========================
    interface          setup      worst setup path                  hold    worst hold path
    =================  =========  ================================  ======  =========================
-   PPI inputs         9.288      ``ppi3_valid[1]``                 0.994   ``ppi0_data[15]``, ff
-   MAC inputs         0.273      ``mac_tx_ready`` to               0.298   ``mac_ptp_time[9]``, tt
-                                 ``mac_tx_data[27]`` register
-   MAC outputs        0.882      ``mac_tx_data[23]``               0.197   ``mac_tx_data[16]``, ff
-   ring inputs        20.335     ``ring_in_data[5]``               0.372   ``ring_in_valid``, ff
-   ring outputs       20.216     ``ring_out_data[0]``              0.420   ``ring_out_data[3]``, ff
-   scan in, func      0.533      ``scan_in[10]``                   0.213   ``scan_in[3]``, ff
-   scan in, shift     11.693     ``scan_in[10]``                   0.213   ``scan_in[3]``, ff
-   scan out, shift    25.203     ``scan_out[4]``                   0.616   ``scan_out[11]``, ff
+   PPI inputs         9.452      ``ppi3_data[1]``                  0.762   ``ppi0_data[15]``, tt
+   MAC inputs         0.248      ``mac_tx_ready``                  0.017   ``mac_ptp_time[28]``, tt
+   MAC outputs        0.538      ``mac_tx_data[23]``               0.094   ``mac_tx_last``, ff
+   ring inputs        20.204     ``ring_in_valid``                 0.370   ``ring_in_data[3]``, ff
+   ring outputs       20.789     ``ring_out_data[7]``              0.381   ``ring_out_data[6]``, ff
+   scan in, func      0.321      ``scan_in[11]``                   0.180   ``scan_in[3]``, ff
+   scan in, shift     11.481     ``scan_in[11]``                   0.180   ``scan_in[3]``, ff
+   scan out, shift    25.625     ``scan_out[4]``                   0.516   ``scan_out[11]``, ff
    =================  =========  ================================  ======  =========================
 
 Every port budget is met in r5c, as in r1 (sign-off's figures on r1's
@@ -300,13 +284,13 @@ The specification allows a static drop of 3% of 1.8 V, 54 mV per rail, for
 the chip as a whole, and the block's drop adds to the chip's own. The chip
 therefore keeps what is left after the figures below.
 
-.. table:: Static IR drop, run r5c sign-off
+.. table:: Static IR drop, run r8 sign-off
 
    ======  ==============  ===================  ==================
    rail    block drop      share of 54 mV       left for the chip
    ======  ==============  ===================  ==================
-   VPWR    6.28 mV, 0.35%  11.6%                47.7 mV
-   VGND    6.11 mV, 0.34%  11.3%                47.9 mV
+   VPWR    6.31 mV, 0.35%  11.7%                47.7 mV
+   VGND    6.14 mV, 0.34%  11.4%                47.9 mV
    ======  ==============  ===================  ==================
 
 Sign-off computed the drop at the workload's power of 132.7 mW at the typical
@@ -324,21 +308,21 @@ open, the reset synchronizers are bypassed and the resets must be held high.
 All six clocks run at 20 MHz (50 ns). Each chain has one clock, and its ports
 are ``scan_in[n]`` and ``scan_out[n]`` on the south edge.
 
-.. table:: Scan chains, run r5c (``make scan-shift``, all 16 pass)
+.. table:: Scan chains, run r8 (``make scan-shift``, all 16 pass)
 
    ==========  ===================================  ==================  ========================
    chains      clock                                flops per chain     ports
    ==========  ===================================  ==================  ========================
    0 to 3      ``rxbyte_clk0`` to ``rxbyte_clk3``   350                 ``scan_in[0:3]``,
                                                                         ``scan_out[0:3]``
-   4           ``ring_clk``                         340                 ``scan_in[4]``,
+   4           ``ring_clk``                         341                 ``scan_in[4]``,
                                                                         ``scan_out[4]``
-   5 to 15     ``core_clk``                         961 or 962          ``scan_in[5:15]``,
+   5 to 15     ``core_clk``                         981 or 982          ``scan_in[5:15]``,
                                                                         ``scan_out[5:15]``
    ==========  ===================================  ==================  ========================
 
-That is 12,319 scan flops in all. The longest chain takes 962 shift cycles,
-48.1 us at 20 MHz, to load or unload. ``flow/stitch.tcl`` orders the flops of
+That is 12,536 scan flops in all. The longest chain takes 982 shift cycles,
+49.1 us at 20 MHz, to load or unload. ``flow/stitch.tcl`` orders the flops of
 each chain by location after placement and writes the chains to
 ``build/flow/scan_chains.json``, with each chain's clock and ports and its
 flops in chain order, each with its clock edge. Test patterns must be built

@@ -239,5 +239,81 @@ Commit 1d7b5ea adds a sixth ECO stage, ``flow/eco_close.tcl``
 constraints again on its extraction, puts a ``buf_8`` beside the pin of
 each input port whose sinks see more than 1.2 ns of slew at ss, and
 repairs hold with a margin of 0.05 ns. ``make gds JOBS=14`` ran it in a
-fresh clone of 1d7b5ea at ``/work``'s level with ``build/`` linked to the
-same folder, every earlier stage being kept by its content stamp.
+fresh clone of 1d7b5ea with ``build/`` linked to the same folder, every
+earlier stage being kept by its content stamp. That first try stopped
+after the constraints were read again (``ValueError Unknown signal type``:
+the port buffer's location and net type were passed to ``buffer_clusters``
+in the wrong order); commit be823cb puts them right, and ``make gds
+JOBS=14`` in the same clone, pulled to be823cb, ran the stage from 04:22
+to 04:33 UTC and wrote the final database and GDS by 04:34 UTC:
+
+.. code-block:: text
+
+   == references on the extraction
+   slow     setup WNS   0.105 TNS     0.000  hold WNS  -0.002 TNS   -0.005
+   typical  setup WNS   1.956 TNS     0.000  hold WNS   0.106 TNS    0.000
+   fast     setup WNS   2.518 TNS     0.000  hold WNS   0.050 TNS    0.000
+   core_rst_n: 2 sinks, 1.234 ns at ss, behind a buf_8 at (1435.4, 15.9) um
+   test_mode: 2 sinks, 1.545 ns at ss, behind a buf_8 at (1439.1, 15.9) um
+   2 input port nets buffered beside their pins
+   [INFO RSZ-0032] Inserted 19 hold buffers.
+   round close: 42 changed nets and 1383 nets with extension points to route again
+   round close: 0 antenna violations left
+   == close
+   slow     setup WNS   0.109 TNS     0.000  hold WNS   0.077 TNS    0.000
+   typical  setup WNS   1.969 TNS     0.000  hold WNS   0.106 TNS    0.000
+   fast     setup WNS   2.527 TNS     0.000  hold WNS   0.051 TNS    0.000
+   slew violations 0, capacitance violations 0
+   core_clk registers, close: 3.484 to 4.766 ns at the slow corner, skew 1.282 ns
+
+With the constraints read again, the slow corner's hold figure matched
+sign-off's reference (-0.002 ns, against sign-off's -0.002844 ns on its
+own extraction). The least hold slack at ss after the stage is at
+``u_input_store/ptp_time_q[28]_reg`` and its neighbours (+0.08 ns), the
+MAC inputs that the hold buffers delay.
+
+First sign-off run
+------------------
+
+In a fresh clone of be823cb beside the locked files, with ``build/``
+linked to r8's build folder, ``make signoff SIGNOFF_FLAGS=--record
+JOBS=14`` (04:34 to 05:17 UTC) compared the lock (``PASS lock``) and
+ended in ``SIGNOFF FAIL`` with 27 checks passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 981 s
+   PASS  slack        42 of 42 items passed, 984 s
+   FAIL  clocks       38 of 40 items passed, 1290 s
+         fail port_skew/func/ss_100C_1v60/core_clk: 0.70943 ns (at most 0.5), u_slice0/u_line_buffer/dout1_q[5]_reg/CLK at 4.533, mean 3.823; 1 of 85 port registers over
+         fail port_skew/func/tt_025C_1v80/core_clk: 0.57473 ns (at most 0.5), u_slice0/u_line_buffer/dout1_q[5]_reg/CLK at 2.685, mean 2.11; 1 of 85 port registers over
+   FAIL  sdc          26 of 27 items passed, 1290 s
+         fail input_delay/shift: ppi0_active, ppi0_data[0], ppi0_data[10] and 17 more: [-0.4059, 7.594] ns against the mean clock arrival at ss_100C_1v60 (min at most 1, max at least 9); [the same for lanes 1 to 3]
+   figures: ... setup_slack_ns=0.10889 hold_slack_ns=0.05079 ...
+   SIGNOFF FAIL bagnoli_venc (not signed off): 27 passed; failed: clocks, sdc; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack (setup +0.109 ns at ss, hold +0.051 ns at ff and +0.078 ns at ss,
+the PPI inputs from their pins included), electrical, routing, DRC, LVS
+and antennas passed.
+
+- ``sdc``: ``signoff/bagnoli_venc.toml`` keeps the functional port
+  budgets in ``shift`` mode with entries of its own, and its PPI entry
+  had no ``against``, so in ``shift`` the check counted the delays that
+  the SDC sets from the pin against the lanes' mean clock arrival
+  (1.36 to 1.41 ns at ss). Commit f5ea618 gives that entry
+  ``against = "pin"``. ``signoff run signoff/bagnoli_venc.toml --only sdc
+  -j 2`` with its own output folder, on the same database (05:04 to
+  05:23 UTC, not a sign-off run), then printed
+  ``PASS  sdc  27 of 27 items passed``.
+- ``clocks``: a trace on sign-off's layout and parasitics at ss (a
+  session outside the flow, not kept) showed the read clock of
+  ``u_slice0/u_line_buffer`` late as a whole: its inverter's input, on
+  ``clock_level1_179`` behind ``clock_root_6`` and ``clock_level2_29``
+  (1.29 ns in that level-2 buffer), arrives at 3.954 ns, against 3.511
+  ns at ``u_slice1/u_line_buffer`` and 3.651 ns at ``u_input_store/u_bank0``;
+  its read-data registers stand about 670 um west of it, behind branch
+  buffers whose outputs arrive 0.38 to 0.49 ns after the inverter's.
+  Commit f5ea618 adds to the sixth ECO stage a step that moves a
+  read-clock inverter whose input arrives more than 0.25 ns after the
+  median of all read-clock inverters' inputs at ss to the nearest
+  level-1 clock net that arrives by that median.

@@ -199,16 +199,20 @@ figure.
      - 953,203 (47.43% with the macros)
      - `r7 <r7_release_run.rst>`_
    * - r8
-     - cc3c331, resumed at 7682298 and 1ae6b7f
-     - the repaired RTL with the PPI inputs timed from their pins, from an
-       empty build folder; route clean, first ECO stage (again with the
-       root drive step of 671f278), stopped in the second (record)
-     - -1.321 (own extraction, route); -4.079 after the first ECO stage
-     - -80.974; -341.064
-     - 0.007 (own extraction, tt and ff)
-     - 0
-     - \-
-     - \-
+     - cc3c331 from an empty build folder, resumed at 7682298, 1ae6b7f,
+       722f5a7 and be823cb; sign-off from a clean clone of be823cb
+     - the repaired RTL with the PPI inputs timed from their pins: route
+       clean, six ECO stages (the first with the root drive step of
+       671f278, the sixth new at 1d7b5ea and be823cb), GDS and the whole
+       sign-off run (``SIGNOFF FAIL``, 27 passed; clocks fails on one SRAM
+       read-data register's port skew, sdc on the shift-mode PPI entry of
+       our configuration) and our own checks
+     - +0.109 (sign-off; route -1.321 on the stages' own extraction)
+     - 0.000
+     - +0.051 (ff)
+     - 0 (global route); 0 router violations
+     - 0 (sign-off decks)
+     - 980,065 (48.97% with the macros)
      - `r8 <r8_repaired_layout.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3

@@ -46,12 +46,11 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# Shift mode keeps the functional port budgets
-[[timing.port]]
-name = "ppi*"
-modes = ["shift"]
-input_ns = [1.0, 9.0]
-against = "pin"
+# Shift mode keeps the functional port budgets, but for the PPI inputs:
+# the locked limits time those against each byte clock at its pin in func
+# mode only, and a file that is not locked may not set against, so a
+# shift-mode entry here would count the shared SDC's pin-based delays from
+# the lanes' mean clock arrival and read them 1.4 ns short
 
 [[timing.port]]
 name = "mac_*"

@@ -243,12 +243,13 @@ are given where they show the change.
 | `make flow-place` | the same, then slew, capacitance and setup repair of the placement |
 | `make early` | sign-off's early check of the constraints and taps on the globally placed database |
 | `make check-floorplan` | holds the globally placed design to the floorplan and scan targets |
-| `make gds` | the rest of the flow: scan stitching, clock tree, global and detailed route with antenna rounds, the five ECO stages, fill, final database and GDS |
-| `make eco` | the first ECO stage on the routed database (`flow/eco.tcl`): parasitics extracted as sign-off extracts them, high-fanout chains rebuilt as trees, clock leaf and port-buffer fixes, timing and electrical repair, the changed nets routed again |
+| `make gds` | the rest of the flow: scan stitching, clock tree, global and detailed route with antenna rounds, the six ECO stages, fill, final database and GDS |
+| `make eco` | the first ECO stage on the routed database (`flow/eco.tcl`): parasitics extracted as sign-off extracts them, high-fanout chains rebuilt as trees, clock root, leaf and port-buffer fixes, timing and electrical repair, the changed nets routed again |
 | `make eco-fix` | the second ECO stage (`flow/eco_fix.tcl`): the read clocks made whole again and repair on the first stage's route |
 | `make eco-route` | the third ECO stage (`flow/eco_route.tcl`): a whole global route, then the router for the nets that the first stage left without a wire |
 | `make eco-final` | the fourth ECO stage (`flow/eco_final.tcl`): antenna diodes left far from their nets moved beside their pins, a buffer at the core trunk's end, a clock buffer per group of each read clock's sinks, a ring register moved down to a leaf, then three rounds of repair and reroute, each on the parasitics of the route before it |
-| `make eco-buffer` | the fifth ECO stage (`flow/eco_buffer.tcl`): buffers for the nets over their slew or capacitance limits on its own extraction (beside the driver where the wire detours), a buffer behind heavily loaded drivers on the worst setup paths, and a clock buffer beside SRAM `clk1` pins, in rounds until none is left; its database is the final one (`FINAL_SOURCE` in `flow/flow.mk`) |
+| `make eco-buffer` | the fifth ECO stage (`flow/eco_buffer.tcl`): buffers for the nets over their slew or capacitance limits on its own extraction (beside the driver where the wire detours), a buffer behind heavily loaded drivers on the worst setup paths, and a clock buffer beside SRAM `clk1` pins, in rounds until none is left |
+| `make eco-close` | the sixth ECO stage (`flow/eco_close.tcl`): the constraints read again on its extraction, so that the interfaces' mean-arrival references are those sign-off takes; a read-clock inverter on a late branch moved to an earlier level-1 clock net; a buffer beside the pin of each input port whose net is near its slew limit; hold repair with 0.05 ns of margin; its database is the final one (`FINAL_SOURCE` in `flow/flow.mk`) |
 | `make signoff` | `make gds`, then `signoff run signoff/bagnoli_venc.toml`, then our own checks, the SRAM read report and their failing twins; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | the views for chip integration into `build/handoff/`, after `make signoff`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF and SDC per mode |
 | `make skew-netlist` | the lane skew run on the final netlist with the kit's cell models |
