@@ -296,15 +296,20 @@ Slack (setup +0.109 ns at ss, hold +0.051 ns at ff and +0.078 ns at ss,
 the PPI inputs from their pins included), electrical, routing, DRC, LVS
 and antennas passed.
 
-- ``sdc``: ``signoff/bagnoli_venc.toml`` keeps the functional port
+- ``sdc``: ``signoff/bagnoli_venc.toml`` kept the functional port
   budgets in ``shift`` mode with entries of its own, and its PPI entry
   had no ``against``, so in ``shift`` the check counted the delays that
   the SDC sets from the pin against the lanes' mean clock arrival
-  (1.36 to 1.41 ns at ss). Commit f5ea618 gives that entry
-  ``against = "pin"``. ``signoff run signoff/bagnoli_venc.toml --only sdc
+  (1.36 to 1.41 ns at ss). Commit f5ea618 gave that entry
+  ``against = "pin"``; ``signoff run signoff/bagnoli_venc.toml --only sdc
   -j 2`` with its own output folder, on the same database (05:04 to
   05:23 UTC, not a sign-off run), then printed
-  ``PASS  sdc  27 of 27 items passed``.
+  ``PASS  sdc  27 of 27 items passed``. The whole run at f5ea618, though,
+  failed at once on the lock (``fail against: 1 files that are not locked
+  set timing.port.against, which moves the locked budgets:
+  signoff/bagnoli_venc.toml``) and was stopped. Commit 9bb89cd removes the
+  shift-mode PPI entry instead: the locked limits time the PPI inputs in
+  ``func`` mode only.
 - ``clocks``: a trace on sign-off's layout and parasitics at ss (a
   session outside the flow, not kept) showed the read clock of
   ``u_slice0/u_line_buffer`` late as a whole: its inverter's input, on
@@ -317,3 +322,32 @@ and antennas passed.
   read-clock inverter whose input arrives more than 0.25 ns after the
   median of all read-clock inverters' inputs at ss to the nearest
   level-1 clock net that arrives by that median.
+
+The read-clock step and the second sign-off run
+-----------------------------------------------
+
+The build folder was copied as it stood (every stage of r8 through the
+sixth ECO stage of be823cb) into a folder of its own, and a fresh clone
+of f5ea618 beside the locked files, with ``build/`` linked to the copy,
+ran ``make gds JOBS=14``: the sixth ECO stage again (05:22 to 05:37 UTC),
+the final database and the GDS (05:38 UTC). The first sign-off folder
+stayed as it was. The stage printed:
+
+.. code-block:: text
+
+   u_slice0/u_line_buffer/u_read_clock: input at 3.954 ns at ss (median 3.656), moves from clock_level1_179_out to clock_level1_115 (3.478 ns), 136 um away
+   1 read-clock inverters moved to an earlier branch
+   2 input port nets buffered beside their pins
+   [INFO RSZ-0032] Inserted 19 hold buffers.
+   round close: 44 changed nets and 1381 nets with extension points to route again
+   == close
+   slow     setup WNS   0.109 TNS     0.000  hold WNS   0.077 TNS    0.000
+   typical  setup WNS   1.969 TNS     0.000  hold WNS   0.106 TNS    0.000
+   fast     setup WNS   2.527 TNS     0.000  hold WNS   0.051 TNS    0.000
+   slew violations 0, capacitance violations 0
+   core_clk registers, close: 3.484 to 4.605 ns at the slow corner, skew 1.121 ns
+
+The latest core register now reads 4.605 ns at ss on the stage's
+extraction, against 4.766 ns before the step.
+
+@@SECOND_SIGNOFF@@

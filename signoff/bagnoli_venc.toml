@@ -46,11 +46,17 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# Shift mode keeps the functional port budgets, but for the PPI inputs:
-# the locked limits time those against each byte clock at its pin in func
-# mode only, and a file that is not locked may not set against, so a
-# shift-mode entry here would count the shared SDC's pin-based delays from
-# the lanes' mean clock arrival and read them 1.4 ns short
+# Shift mode keeps the functional port budgets. The locked limits time the
+# PPI inputs against each byte clock at its pin in func mode only, and a
+# file that is not locked may not set against, so the shift-mode PPI entry
+# counts from the lanes' mean clock arrival: the functional 1.0 / 9.0 ns
+# from the pin less the lane trees' insertion, which run r8 measured at
+# 0.52 to 0.54 ns (ff) and 1.36 to 1.41 ns (ss) as sign-off's mean arrival,
+# so at most 0.5 ns min and at least 7.5 ns max against the mean
+[[timing.port]]
+name = "ppi*"
+modes = ["shift"]
+input_ns = [0.5, 7.5]
 
 [[timing.port]]
 name = "mac_*"
