@@ -350,4 +350,26 @@ stayed as it was. The stage printed:
 The latest core register now reads 4.605 ns at ss on the stage's
 extraction, against 4.766 ns before the step.
 
-@@SECOND_SIGNOFF@@
+In a fresh clone of 9bb89cd beside the locked files, with ``build/``
+linked to the copy, ``make signoff SIGNOFF_FLAGS=--record JOBS=14``
+started at 05:39 UTC. By 06:04 UTC lock, design, size, bench, coverage,
+structure, equiv, mutants, grid, antenna, placement, gatesim, rtl,
+crossings, macros, power, electrical, parasitics, slack, corners, clocks
+(40 of 40, the read-data register's port skew now within its limit),
+exceptions, constrained and ir had passed, and sdc had failed:
+
+.. code-block:: text
+
+   FAIL  sdc          26 of 27 items passed, 1448 s
+         fail input_delay/shift: ppi0_active, ppi0_data[0], ppi0_data[10] and 17 more: no [[timing.port]] gives input_ns (the SDC has [-0.4059, 7.594] ns against the mean clock arrival at ss_100C_1v60); [the same for lanes 1 to 3]
+
+Sign-off requires an input budget for every port in every mode, the
+lock gives the PPI budget in ``func`` only, and a file that is not locked
+may not set ``against``. The run was stopped at 06:04 UTC, before lvs,
+routing and drc. Commit 3ea0132 gives ``shift`` mode a PPI budget of its
+own against the mean clock arrival: the functional 1.0 / 9.0 ns from the
+pin less the lane trees' insertion (sign-off's mean arrival of the lane
+clocks, 1.36 to 1.41 ns at ss and 0.52 to 0.54 ns at ff), that is at most
+0.5 ns min and at least 7.5 ns max.
+
+@@THIRD_SIGNOFF@@

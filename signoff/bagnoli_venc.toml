@@ -49,14 +49,16 @@ load_ff = 20
 # Shift mode keeps the functional port budgets. The locked limits time the
 # PPI inputs against each byte clock at its pin in func mode only, and a
 # file that is not locked may not set against, so the shift-mode PPI entry
-# counts from the lanes' mean clock arrival: the functional 1.0 / 9.0 ns
-# from the pin less the lane trees' insertion, which run r8 measured at
-# 0.52 to 0.54 ns (ff) and 1.36 to 1.41 ns (ss) as sign-off's mean arrival,
-# so at most 0.5 ns min and at least 7.5 ns max against the mean
+# counts from the lanes' mean clock arrival. The SDC counts from the pin,
+# which comes before the mean, so its 1.0 ns min is at most 1.0 ns against
+# the mean at every corner and with ideal clocks (the early check); its
+# 9.0 ns max is 9.0 ns less the lane trees' insertion, which run r8
+# measured at 1.36 to 1.41 ns at ss as sign-off's mean arrival, so the max
+# is held to at least 7.5 ns against the mean
 [[timing.port]]
 name = "ppi*"
 modes = ["shift"]
-input_ns = [0.5, 7.5]
+input_ns = [1.0, 7.5]
 
 [[timing.port]]
 name = "mac_*"
