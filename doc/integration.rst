@@ -16,7 +16,7 @@ leaf and port-buffer changes, a buffer at the core trunk's end, clock
 buffers on the SRAM read clocks, buffers on the nets over their limits,
 and buffers at input ports with hold repaired against the interface
 references that sign-off takes). The pins, the outline and the grid are
-those of release 1.0. Run r8 @@R8_SIGNOFF@@, while our own core clock tree
+those of release 1.0. Run r8 passes the sign-off command (``SIGNOFF PASS``, 29 checks, at commit 3ea0132), while our own core clock tree
 check still misses at ss (below). Every table of measured figures names
 its run; where a figure of an earlier run is given beside it, it says so.
 
@@ -85,8 +85,8 @@ every domain. The insertion limits apply at the slow corner (ss, 1.60 V,
 The lane alignment adds a fixed latency. In the lane skew run, with random
 lane-clock phases and three words of skew, the aligned core word followed the
 last lane's word at the pins by at most 5.56 core cycles on the RTL
-(``make skew``, four seeds) and 5.62 on the final netlist of r5c
-(``make skew-netlist``, eight seeds; r2c's also read 5.62), against the
+(``make skew``, four seeds) and 5.62 on the final netlist of r8
+(``make skew-netlist``, eight seeds; release 1.0.1's r5c also read 5.62), against the
 specified 8 cycles.
 
 Insertion delay
@@ -101,7 +101,7 @@ sign-off's parasitics in ``func`` mode.
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
    clock            ss min   ss mean  ss max   ss skew  tt mean  tt skew  ff mean  ff skew
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
-   ``core_clk``     3.484    4.014    4.766    1.282    2.216    0.889    1.438    0.618
+   ``core_clk``     3.484    4.014    4.605    1.121    2.215    0.613    1.438    0.389
    ``rxbyte_clk0``  1.446    1.476    1.502    0.057    0.834    0.032    0.567    0.022
    ``rxbyte_clk1``  1.405    1.428    1.457    0.052    0.807    0.029    0.547    0.020
    ``rxbyte_clk2``  1.457    1.486    1.518    0.060    0.841    0.034    0.570    0.024
@@ -109,12 +109,12 @@ sign-off's parasitics in ``func`` mode.
    ``ring_clk``     2.128    2.207    2.435    0.307    1.256    0.161    0.829    0.103
    ===============  =======  =======  =======  =======  =======  =======  =======  =======
 
-The 16 SRAM clock pins on ``core_clk`` see 3.518 to 4.464 ns at ss. Run r5c
-misses both core limits at ss: insertion reaches 4.666 ns against 3.5 ns and
-skew is 1.123 ns against 0.6 ns (r2c: 4.617 and 1.081 ns). Core skew passes
-at tt (0.589 ns) and ff (0.353 ns). The lane trees meet their limits at every
-corner, and the ring tree now meets 0.6 ns of skew at ss (0.500 ns; r2c
-0.952 ns). Run r1 had 5.068 to 7.090 ns and 2.022 ns of core skew at ss. The
+The 16 SRAM clock pins on ``core_clk`` see 3.629 to 4.255 ns at ss. Run r8
+misses both core limits at ss: insertion reaches 4.605 ns against 3.5 ns and
+skew is 1.121 ns against 0.6 ns (release 1.0.1's r5c: 4.666 and 1.123 ns).
+Core skew misses 0.6 ns at tt (0.613 ns) and meets it at ff (0.389 ns; r5c 0.589 and
+0.353 ns). The lane trees meet their limits at every corner, and the ring
+tree meets 0.6 ns of skew at ss (0.307 ns). The
 record of run r2 gives the cause of the insertion delay: five buffer stages
 of 0.5 to 1.7 ns each at ss, the slowest being root cells that balancing made
 small. The record of run r4 gives that of the skew: by root branch, the
@@ -142,38 +142,38 @@ constant).
            registers        min        mean       max                only, mean
    ======  ===============  =========  =========  =========  ======  ==================
    ss      4.014            3.952      4.339      4.438      0.485   4.325
-   tt      2.216            2.180      2.415      2.492      0.311   2.397
+   tt      2.215            2.180      2.415      2.492      0.311   2.397
    ff      1.438            1.422      1.550      1.605      0.184   1.535
    ======  ===============  =========  =========  =========  ======  ==================
 
 These are late arrivals of the rising edge, measured as ``make clock-tree``
-measures them, in ``func`` mode with sign-off's parasitics of r5c, one
+measures them, in ``func`` mode with sign-off's parasitics of r8, one
 session a corner. Sign-off reports clock arrival midway between the early
-and late arrival: its mean for ``core_clk`` is 3.876 ns at ss, 2.134 ns at
-tt and 1.385 ns at ff, about 5% below the late means above. The first
-column is the reference that the SDC uses for the MAC budgets. If the chip
-balances the MAC to the mean of the MAC port registers instead, 0.13 ns
-later at ss and 0.04 ns at ff, that difference comes off the setup slack of
-``mac_tx_ready`` (0.273 ns at ss) and off the hold slack of the outputs
-(0.197 ns at ff). Run r1's table, on a different tree, had 5.290 ns over all
-registers and 5.391 ns at the MAC ports at ss (midway figures).
+and late arrival: its mean for ``core_clk`` is 3.823 ns at ss, 2.110 ns at
+tt and 1.369 ns at ff. The first column is the reference that the SDC
+uses for the MAC budgets. If the chip balances the MAC to the mean of the
+MAC port registers instead, 0.33 ns later at ss and 0.11 ns at ff, that
+difference comes off the setup slack of ``mac_tx_ready`` (0.508 ns at ss)
+and off the hold slack of the outputs (0.261 ns at ff).
 
 Sign-off holds every port register of ``core_clk`` (85 in ``func``, SRAM
-read-data registers among them) within 0.5 ns of their mean, and r5c meets
-it:
+read-data registers among them) within 0.5 ns of their mean, and r8 meets it:
 
 .. table:: core_clk port registers, run r8 sign-off (ns)
 
    ======  ==============================  ===============  ===============================================
    corner  mean over the port registers    worst from mean  worst register
    ======  ==============================  ===============  ===============================================
-   ss      3.823                           0.709            ``u_slice0/u_line_buffer/dout1_q[5]_reg``
-   tt      2.11                            0.575            ``u_slice0/u_line_buffer/dout1_q[5]_reg``
-   ff      1.37                            0.417            ``u_slice0/u_line_buffer/dout1_q[5]_reg``
+   ss      3.823                           0.403            ``u_input_store/ptp_time_q[9]_reg``
+   tt      2.110                           0.274            ``u_slice0/u_line_buffer/dout1_q[5]_reg``
+   ff      1.369                           0.200            ``u_slice0/u_line_buffer/dout1_q[5]_reg``
    ======  ==============================  ===============  ===============================================
 
-Run r2c read 0.344 ns at ss and run r1 missed the limit with 1.458 ns at ss,
-on ``u_input_store/u_bank0/dout1_q[4]_reg``.
+In run r8 the sixth ECO stage moved the read-clock inverter of
+``u_slice0/u_line_buffer`` to an earlier branch of the core tree; before
+that step sign-off read that SRAM's ``dout1_q[5]_reg`` 0.709 ns after the
+mean at ss and 0.575 ns at tt (``runs/r8_repaired_layout.rst``). Release
+1.0.1's r5c read 0.341 ns at ss.
 
 Resets
 ------
@@ -239,10 +239,14 @@ The SDC loads the MAC outputs with 50 fF and every other output with 20 fF,
 and drives every input from a ``buf_4``. The resets are bounded at 6.4 ns from their pins to the
 synchronizers, like the crossings.
 
-The slack below is from ``make port-report`` on r5c, with release 1.0.1's
-constraints, which timed the PPI inputs from the mean arrival of each lane
-clock at its registers (1.415 to 1.521 ns after the pin at ss, table above): the flow's SDC of each
-mode with sign-off's parasitics of r5c, read one corner and mode a session.
+The slack below is from ``make port-report`` on r8: the flow's SDC of each
+mode with sign-off's parasitics of r8, read one corner and mode a session.
+Each PPI lane counts from its byte clock at the pin, so the lane tree's
+insertion (1.41 to 1.52 ns at ss, table above) comes off the hold budget.
+The report reads the SDC before the parasitics (``checks/read_design.tcl``),
+so its MAC, ring and scan references are the registers nearest the mean
+arrival on unloaded wires, which need not be those that sign-off takes on
+its extraction; sign-off's own figures are given beside them below.
 Setup is taken at ss in ``func`` (in ``shift`` for the shift rows), and hold
 is the worst of the three corners.
 
@@ -252,21 +256,26 @@ is the worst of the three corners.
    interface          setup      worst setup path                  hold    worst hold path
    =================  =========  ================================  ======  =========================
    PPI inputs         9.452      ``ppi3_data[1]``                  0.762   ``ppi0_data[15]``, tt
-   MAC inputs         0.248      ``mac_tx_ready``                  0.017   ``mac_ptp_time[28]``, tt
-   MAC outputs        0.538      ``mac_tx_data[23]``               0.094   ``mac_tx_last``, ff
+   MAC inputs         0.508      ``mac_tx_ready``                  0.079   ``mac_ptp_time[28]``, ss
+   MAC outputs        0.278      ``mac_tx_data[23]``               0.261   ``mac_tx_last``, ff
    ring inputs        20.204     ``ring_in_valid``                 0.370   ``ring_in_data[3]``, ff
-   ring outputs       20.789     ``ring_out_data[7]``              0.381   ``ring_out_data[6]``, ff
-   scan in, func      0.321      ``scan_in[11]``                   0.180   ``scan_in[3]``, ff
-   scan in, shift     11.481     ``scan_in[11]``                   0.180   ``scan_in[3]``, ff
-   scan out, shift    25.625     ``scan_out[4]``                   0.516   ``scan_out[11]``, ff
+   ring outputs       20.790     ``ring_out_data[7]``              0.381   ``ring_out_data[6]``, ff
+   scan in, func      0.581      ``scan_in[11]``                   0.180   ``scan_in[3]``, ff
+   scan in, shift     11.741     ``scan_in[11]``                   0.180   ``scan_in[3]``, ff
+   scan out, shift    25.366     ``scan_out[15]``                  0.612   ``scan_out[3]``, ff
    =================  =========  ================================  ======  =========================
 
-Every port budget is met in r5c, as in r1 (sign-off's figures on r1's
-extraction: 0.196 ns at ``mac_tx_ready``, 0.170 ns of hold at the MAC
-outputs). The MAC ready path has the least setup margin, 0.273 ns at ss,
-because ready reaches the enables of the whole output stage. The scan input
-in ``func`` has 0.533 ns, since a chain that begins with a falling-edge
-register captures half a cycle after the rising edge (Scan, below).
+Every port budget is met in r8. Each PPI lane, counted from its byte clock at the pin, keeps
+0.762 ns of hold slack at worst (tt; 0.764 ns at ss, 0.822 ns at ff) and
+9.452 ns of setup at ss, so a PHY that holds its data 1.0 ns after the
+clock edge at our pins and launches it within 9.0 ns is captured at every
+corner. Sign-off's own figures on the same layout: hold is met at every
+corner (least +0.051 ns at ff, +0.078 ns at ss, the PPI inputs from their
+pins included), and its least output setup slack is 0.277 ns at ``mac_tx_data[23]`` at ss. The MAC ready path has the least input setup
+margin in this report, because ready reaches the enables of the whole
+output stage. The scan input in ``func`` has the least of the scan rows,
+since a chain that begins with a falling-edge register captures half a
+cycle after the rising edge (Scan, below).
 ``scan_out`` is held low in ``func`` by an AND with ``scan_en``, so it has no
 functional path.
 
@@ -293,11 +302,11 @@ therefore keeps what is left after the figures below.
    VGND    6.14 mV, 0.34%  11.4%                47.9 mV
    ======  ==============  ===================  ==================
 
-Sign-off computed the drop at the workload's power of 132.7 mW at the typical
-corner, of which 52.1 mW in the macros and 30.9 mW in the clock trees, with
-every pin shape as an ideal supply (r2c: 130.8 mW, 6.14 mV). The worst
-points are the clock root buffers in the middle of the core (about 1,628 um
-east and 1,069 um north of the die's corner). If the chip feeds only some of
+Sign-off computed the drop at the workload's power of 134.5 mW at the typical
+corner, of which 52.1 mW in the macros and 31.9 mW in the clock trees, with
+every pin shape as an ideal supply (r5c: 132.7 mW, 6.28 mV). The worst
+points are the clock root buffers in the middle of the core (``clock_root_0`` at (1702.92, 1079.84) um for ``VPWR``).
+If the chip feeds only some of
 the straps, the drop must be measured again.
 
 Scan
@@ -359,29 +368,28 @@ it:
 - the clock arrival at the macros' clock pins
 - the input transition on the macro inputs, held to 0.5 ns (the view's own
   default limit) by a run-time copy of the view, because no cell meets its
-  0.04 ns pin limit, and driven from a buffer beside each pin; in run r5c
-  no pin is over its slew limit at any corner (r2c had misses at those
-  buffers' inputs)
+  0.04 ns pin limit, and driven from a buffer beside each pin; in run r8
+  no pin is over its slew limit at any corner
 - the macro power in the IR drop analysis, where 2.5 mW per macro is assumed
 
-.. table:: SRAM read paths at ss, run r5c (estimates, typical-only view)
+.. table:: SRAM read paths at ss, run r8 (estimates, typical-only view)
 
    ===========================  ====================  ======================
    macro                        address to ``clk1``   ``dout1`` to register
    ===========================  ====================  ======================
-   ``u_input_store/u_bank0``    3.199 ns              4.399 ns
-   ``u_input_store/u_bank1``    3.600 ns              4.502 ns
-   ``u_slice0/u_line_buffer``   4.157 ns              4.407 ns
-   ``u_slice0/u_rate_buffer``   3.098 ns              4.372 ns
-   ``u_slice1/u_line_buffer``   3.944 ns              3.871 ns
-   ``u_slice1/u_rate_buffer``   2.997 ns              4.079 ns
-   ``u_talker/u_tx_buffer0``    3.316 ns              4.263 ns
-   ``u_talker/u_tx_buffer1``    3.691 ns              3.916 ns
+   ``u_input_store/u_bank0``    3.678 ns              4.587 ns
+   ``u_input_store/u_bank1``    3.736 ns              4.496 ns
+   ``u_slice0/u_line_buffer``   3.889 ns              3.979 ns
+   ``u_slice0/u_rate_buffer``   3.560 ns              3.698 ns
+   ``u_slice1/u_line_buffer``   3.917 ns              3.811 ns
+   ``u_slice1/u_rate_buffer``   3.052 ns              3.550 ns
+   ``u_talker/u_tx_buffer0``    2.802 ns              4.585 ns
+   ``u_talker/u_tx_buffer1``    3.281 ns              2.734 ns
    ===========================  ====================  ======================
 
 The figures are slacks (``make sram-paths``). At ff the hold slack of
-``dout1`` into its capture registers is 6.740 ns or more, and the capture
-clock comes at most 0.095 ns after ``clk1`` (limit 0.3 ns, under the view's
+``dout1`` into its capture registers is 6.774 ns or more, and the capture
+clock comes at most 0.203 ns after ``clk1`` (limit 0.3 ns, under the view's
 smallest ``dout1`` delay of 0.339 ns, since the view has no arc for a change
 of ``dout1`` at the rising edge of ``clk1``). A real slow-corner view would
 be slower. The kit's older 32x256 macro, which has one, reads thirteen times
@@ -393,42 +401,43 @@ after the falling edge of ``clk1``.
 What was run
 ------------
 
-.. table:: Checks on run r5c
+.. table:: Checks on run r8
 
    ==============================  =============================================  ========
    check                           result                                         verdict
    ==============================  =============================================  ========
    ``signoff run``, all checks     ``SIGNOFF PASS``, 29 checks passed             pass
-   setup at ss, ``func``           +0.002 ns                                      pass
-   hold at every corner            +0.058 ns at ff, +0.101 ns at tt               pass
+   setup at ss, ``func``           +0.109 ns                                      pass
+   hold at every corner            +0.051 ns at ff, +0.106 ns at tt               pass
    slew and capacitance            no pin over at any corner                      pass
    routing, DRC, LVS, antennas     clean                                          pass
-   port skew                       0.341 ns at ss (limit 0.5)                     pass
+   port skew                       0.403 ns at ss (limit 0.5)                     pass
    clock-pin slew at tt            141 ps (limit 150)                             pass
-   static IR drop                  6.28 mV, 0.35%                                 pass
-   ``make clock-tree``             ``core_clk`` insertion (4.666 ns) and skew     fail
-                                   (1.123 ns) at ss over their limits
-   ``make gray-buses``             worst 1.682 ns, spread 1.108 ns at ss          pass
-   ``make scan-shift``             16 chains, 12,319 flops                        pass
+   static IR drop                  6.31 mV, 0.35%                                 pass
+   ``make clock-tree``             ``core_clk`` insertion (4.605 ns) and skew     fail
+                                   (1.121 ns at ss, 0.613 at tt, 0.389 at ff)
+   ``make gray-buses``             worst 1.631 ns, spread 0.952 ns at ss          pass
+   ``make scan-shift``             16 chains, 12,536 flops                        pass
    ``make reset-xcheck``           RTL and final netlist                          pass
    ``make skew``                   5.56 core cycles at worst, RTL                 pass
    ``make skew-netlist``           5.62 core cycles at worst, final netlist       pass
    ``make sram-paths``             8 wrappers, estimates on the typical view      pass
-   ``make port-report``            every port budget met, least 0.273 ns (setup)  report
-                                   and 0.197 ns (hold)
+   ``make port-report``            every port budget met; PPI hold 0.762 ns       report
+                                   from the pin at worst
    ==============================  =============================================  ========
 
-The netlist lane skew run simulates r5c's routed netlist in Icarus with the
+The netlist lane skew run simulates r8's routed netlist in Icarus with the
 PDK's cell models and no cell delays. It measures from each lane word at the
 pins to the Q pins of the aligner's output register. It shows that the
 function and the latency survive synthesis, scan insertion and layout, but
 not the effect of the clock trees' delays, which the crossing constraints and
 ``make gray-buses`` cover.
 
-The block is not signed off. The sign-off command passes on r5c, but our own
-core clock tree check misses its insertion and skew limits at ss, after four
-attempts at the tree (signoff/pending); run r6 repeated this from an empty
-build folder. Nothing has been checked against a slow or fast view of the
+The block is not signed off. The sign-off command passes on r8, but our own
+core clock tree check misses its insertion and skew limits at ss, and its
+skew limit at tt and ff, after four attempts at the tree in earlier runs
+(signoff/pending). Nothing has been checked against a slow or fast view of the
 macros in use, since the kit has none, and dynamic IR drop has not been
-analysed. The hand-off views of r2c (release 1.0) and of r5c
-(``make handoff``) have been written but not read into a chip-level run.
+analysed. ``make handoff`` has not been run on r8, so the hand-off views
+of this tree are not written yet; those of release 1.0.1 (run r7) are of
+the earlier RTL and PPI constraints.

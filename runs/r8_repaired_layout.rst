@@ -372,4 +372,64 @@ pin less the lane trees' insertion (sign-off's mean arrival of the lane
 clocks, 1.36 to 1.41 ns at ss and 0.52 to 0.54 ns at ff), that is at most
 0.5 ns min and at least 7.5 ns max.
 
-@@THIRD_SIGNOFF@@
+In a fresh clone of 3ea0132 beside the locked files, with ``build/``
+linked to the copy, ``make signoff SIGNOFF_FLAGS=--record JOBS=14`` ran
+from 06:05 UTC, the sign-off command printing its verdict at 07:04 UTC, and printed (``runs/r8_signoff.txt`` has the own checks'
+lines too):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  bench        20 of 20 items passed, 39 s
+   PASS  coverage     3 of 3 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 187 s
+   PASS  placement    4 of 4 items passed, 264 s
+   PASS  crossings    7 of 7 items passed, 430 s
+   PASS  mutants      2 of 2 items passed, 437 s
+   PASS  rtl          6 of 6 items passed, 707 s
+   PASS  antenna      1 of 1 items passed, 822 s
+   PASS  gatesim      24 of 24 items passed, 899 s
+   PASS  grid         7 of 7 items passed, 1107 s
+   PASS  parasitics   3 of 3 items passed, 1185 s
+   PASS  electrical   19 of 19 items passed, 1186 s
+   PASS  slack        42 of 42 items passed, 1190 s
+   PASS  corners      12 of 12 items passed, 1191 s
+   PASS  power        8 of 8 items passed, 1241 s
+   PASS  macros       11 of 11 items passed, 1468 s
+   PASS  exceptions   3 of 3 items passed, 1482 s
+   PASS  clocks       40 of 40 items passed, 1483 s
+   PASS  constrained  19 of 19 items passed, 1483 s
+   PASS  sdc          27 of 27 items passed, 1483 s
+   PASS  ir           2 of 2 items passed, 1674 s
+   PASS  routing      6 of 6 items passed, 1959 s
+   PASS  lvs          11 of 11 items passed, 2230 s
+   PASS  drc          3 of 3 items passed, 3448 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_pixels_per_cycle=1.9787 bench_mac_stream_occupancy=0.5413 bench_cycles=13183 synth_cells=1.1158e+05 die_area_um2=6.5266e+06 core_area_um2=6.413e+06 cell_area_um2=9.8006e+05 wire_length_um=6.5352e+06 power_mw=134.54 period_ns=12.8 setup_slack_ns=0.10889 hold_slack_ns=0.05079 timed_endpoints=57134 exceptions=15 excepted_endpoints=1014 max_delays_ns=6.4
+   SIGNOFF PASS bagnoli_venc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Our own checks on the same database (``make -k own-checks`` with a check folder of its own, in the same clone, started beside the run's last check so that their figures were in time): scan shift, four-state reset (RTL and final netlist), lane and ring clock trees, clock-pin slew, Gray buses, utilization and the SRAM read report pass; the core clock tree check misses (insertion 3.484 to 4.605 ns and skew 1.121 ns at ss, skew 0.613 ns at tt and 0.389 ns at ff, against 3.5 and 0.6 ns).
+``make port-report`` in the same clone on this run's layout and parasitics
+wrote ``runs/r8_port_report.txt``; ``make skew-netlist`` on the final
+netlist gave 5.62 core cycles at worst (``runs/r8_skew_netlist.txt``), and
+``flow/gds_image.py`` drew ``runs/r8_final.png`` from the final GDS.
+``make handoff`` was not run. The two commands of ``make sram-paths``
+(``flow/report_sram.tcl`` at ss and ff on sign-off's layout and
+parasitics) also ran outside make beside the own checks, to have their
+figures in time: ``SRAM read paths: all 8 wrappers pass`` at both
+corners. The own checks' failing twins and the SRAM reports inside ``make signoff`` were still running when this record was written, and their verdicts are not in it.
+
+Commit ab55ff1 then raised the shift-mode PPI entry's minimum to 1.0 ns,
+since CI's early check, with ideal clocks, read the SDC's 1.0 ns from the
+pin as 1.0 ns from the mean and failed against 0.5 ns.
+``signoff run signoff/bagnoli_venc.toml --only sdc -j 3`` with its own
+output folder, on the same database with ab55ff1's configuration, printed
+`PASS  sdc  27 of 27 items passed`; the whole run was not repeated.

@@ -200,19 +200,19 @@ figure.
      - `r7 <r7_release_run.rst>`_
    * - r8
      - cc3c331 from an empty build folder, resumed at 7682298, 1ae6b7f,
-       722f5a7 and be823cb; sign-off from a clean clone of be823cb
+       722f5a7, be823cb and f5ea618; sign-off from a clean clone of
+       3ea0132
      - the repaired RTL with the PPI inputs timed from their pins: route
-       clean, six ECO stages (the first with the root drive step of
-       671f278, the sixth new at 1d7b5ea and be823cb), GDS and the whole
-       sign-off run (``SIGNOFF FAIL``, 27 passed; clocks fails on one SRAM
-       read-data register's port skew, sdc on the shift-mode PPI entry of
-       our configuration) and our own checks
+       clean, six ECO stages (the sixth new at 1d7b5ea to f5ea618), GDS and
+       the whole sign-off run (``SIGNOFF PASS``, 29 passed; two
+       earlier runs at be823cb and 9bb89cd failed, record) and our own
+       checks (only the core clock tree misses)
      - +0.109 (sign-off; route -1.321 on the stages' own extraction)
      - 0.000
      - +0.051 (ff)
      - 0 (global route); 0 router violations
      - 0 (sign-off decks)
-     - 980,065 (48.97% with the macros)
+     - 980,064 (47.85% with the macros)
      - `r8 <r8_repaired_layout.rst>`_
 
 The ``p3_*.txt`` files are copies of the flow's own reports from run p3

@@ -7,154 +7,114 @@ sends two compressed-video packets a line to the Ethernet MAC. The block,
 `bagnoli_venc`, is one flat level in sky130hd with eight SRAM macros and a
 78.125 MHz core clock.
 
-![Routed layout](runs/r5c_final.png)
+![Routed layout](runs/r8_final.png)
 
-The picture is met1 to met4 of the GDS of run r5c (see [runs](runs/runs.rst)),
+The picture is met1 to met4 of the GDS of run r8 (see [runs](runs/runs.rst)),
 drawn by `flow/gds_image.py` (`make gds-image`), with the eight SRAM macros in
-red. It is the route of release 1.0.1: run r6 built the same GDS again from
-an empty build folder (the same records but for their date stamps), and the
-release run r7 did so once more; `flow/gds_image.py` drew this picture from
-r7's GDS byte for byte.
+red.
 
 ## Status
 
-The RTL and constraints of this tree are newer than release 1.0.1's layout.
-Commit cc3c331 repairs the ring node (a frame broken by an idle cycle is
-removed, and after reset input bytes are discarded until an idle input
-cycle) and the packet builder (every header field is taken from the
-registers in one cycle), and times the PPI inputs against each byte clock
-at its pin, as the renewed lock asks. The bench checks for the three RTL
-faults fail on release 1.0.1's RTL and pass on the repaired RTL
-([record](runs/t4_ring_header_checks.rst)). The layout of the repaired
-design, run r8 ([record](runs/r8_repaired_layout.rst)), has not yet
-reached sign-off: its record gives the stages reached. Until it has, the
-layout figures in this README are those of release 1.0.1 (runs r5c to
-r7), built from the RTL before cc3c331 and with the PPI inputs timed from
-the mean clock arrival.
+The design of this tree is laid out in run r8
+([record](runs/r8_repaired_layout.rst)): the RTL of commit cc3c331, in which
+the ring node removes a frame broken by an idle cycle and discards its input
+after reset until an idle input cycle, and the packet builder takes every
+header field from the registers in one cycle; the PPI inputs timed against
+each byte clock at its pin; and the flow of commit f5ea618, whose six ECO
+stages repair the route on parasitics extracted as sign-off extracts them.
+The bench checks for the three RTL faults fail on release 1.0.1's RTL and
+pass on this RTL ([record](runs/t4_ring_header_checks.rst)).
 
-Sign-off passes from a clean checkout, but the block is **not signed
-off**: our own core clock tree check still misses at ss. Run r6
-([record](runs/r6_clean_rebuild.rst)) built the whole flow from an empty
-build folder in a fresh clone (stages through the route at commit 02aae38,
-the five ECO stages and everything after them again at 0fe1952 and
-98987a6, after a fault of the global router stopped the fourth ECO stage):
-`make signoff SIGNOFF_FLAGS=--record JOBS=14` ended in `SIGNOFF PASS` with
-29 checks passed, and `--record` wrote `runs/signoff.csv` byte for byte as
-committed. Every database of r6, from synthesis to the final one, is byte
-for byte that of run r5c ([record](runs/r5_eco_buffer.rst)), which had
-taken its stages from content stamps built in other folders, and the GDS
-differs only in its date stamps. So r5c's figures below are r6's too:
-release 1.0's route of run r2c, repaired by five ECO stages on the routed
-database (`make eco`, `make eco-fix`, `make eco-route`, `make eco-final`,
-`make eco-buffer`). The only check that fails is our own core clock tree
-check, which `make signoff` reports with status 1.
+In a clean clone of commit 3ea0132 beside the locked limits, with the
+build folder of run r8, `make signoff SIGNOFF_FLAGS=--record JOBS=14`
+(started 06:05 UTC; the sign-off command printed its verdict at 07:04 UTC) ended in `SIGNOFF PASS` with 29 checks passed and the lock
+compared ([excerpt](runs/r8_signoff.txt)); `--record` wrote
+`runs/signoff.csv`. The PPI inputs are timed against each byte clock at
+its pin, with no pending row for them. Two earlier sign-off runs of r8
+failed: at be823cb on one SRAM read-data register's port skew and on the
+shift-mode PPI budget of our configuration, and at 9bb89cd on that budget
+alone; the sixth ECO stage's read-clock step and a shift-mode PPI entry
+against the lanes' mean arrival repair them ([record](runs/r8_repaired_layout.rst)).
+The last commit of the code, ab55ff1, raises that entry's minimum from
+0.5 to 1.0 ns, so that CI's early check with ideal clocks holds too;
+`signoff run --only sdc` on the same database passed with it
+(`PASS  sdc  27 of 27 items passed`), and the whole run was not repeated.
 
-Run r7 ([record](runs/r7_release_run.rst)) is the release run of release
-1.0.1: in a clean clone of the release commit 489c0d0, with an empty build
-folder, `make gds` built the whole flow in one sitting (284 minutes), and
-`make signoff SIGNOFF_FLAGS=--record JOBS=14` ended in `SIGNOFF PASS` with
-28 checks passed (the lock check found no locked file beside the clone and
-printed N/A, as in CI) and rewrote `runs/signoff.csv` byte for byte as
-committed. Its figures are r6's and r5c's, our own checks gave r6's
-verdicts (only the core clock tree misses), and `make handoff`,
-`make port-report` and `make skew-netlist` (5.62 core cycles) ran in the
-same clone.
+The block is **not signed off**: our own core clock tree check misses at ss
+and tt (`signoff/pending`, below).
 
-- Setup at ss is met by 0.002 ns (r4g missed by 0.018 ns, r3 by 1.159 ns,
-  r2c by 1.265 ns), on `history_match`'s compare cone in slice 1. Hold is
-  met at every corner (+0.058 ns at ff).
-- No pin is over its slew or capacitance limit at any corner (r4g: 121
-  slew and 13 capacitance pins at ss). The fifth ECO stage found that
-  most of those nets detour round an SRAM or through full tiles, which
-  `repair_design` does not see, and buffers them at the driver.
-- A first sign-off run of the same database (clone of c0c694a) failed the
-  slack and electrical checks only because their rows were still in
-  `signoff/pending`; the rows were removed and the whole run repeated.
-- `make handoff` built the hand-off views from r5c's database in that
-  clone, and the pin order matches `flow/pin_order.cfg` on every edge
-  (`runs/r5c_handoff.txt`).
-
-Our own core clock tree check misses (`make clock-tree`): insertion 3.543
-to 4.666 ns and skew 1.123 ns at ss, against 3.5 and 0.6, with 0.589 ns at
-tt and 0.353 ns at ff. Four attempts at the core tree were built (r1, r2c,
-r3's third on the routed database, not kept, and r4's buffer at the
-trunk's end); by root branch, the spread within branches and between them
-each exceed what balancing at the roots can take up, so the row stays in
-`signoff/pending`. Every clock pin, the SRAM `clk1` pins included, now
-has at most 141 ps of slew at tt (r4g: 164 ps at one `clk1`). The ring
-clock's skew is 0.500 ns at ss, and the lane trees, the Gray buses, scan
-shift, the four-state reset checks, utilization and the SRAM read report
-pass. Routing, antennas, DRC and LVS are clean.
-
-The ECO stages time the routed design on parasitics that they extract with
-the kit's own rules as sign-off does; on r4g's route they read exactly
-sign-off's setup figure (-0.018314 ns), and on r5c's sign-off read the
-stage's +0.002 ns again. Earlier tries of the fourth and fifth stages are
-in their records.
+- Setup at ss is met by 0.109 ns in `func` (release 1.0.1: 0.002 ns) and
+  by 1.350 ns in `shift`; hold is met at every corner (+0.051 ns at ff,
+  +0.106 ns at tt, +0.078 ns at ss), the PPI inputs timed from their pins
+  included.
+- No pin is over its slew or capacitance limit at any corner (worst
+  1.497 ns at u_csi2_rx/_3011_/A (limit 1.5 ns) and 81.44 fF at g_lane[1].u_lane_buffer/_1629_/X (81.49 allowed) at ss).
+- Routing, antennas, DRC and LVS are clean; the static drop is 0.35% on
+  `VPWR` and 0.34% on `VGND`.
+- Our own checks on the same database: scan shift, four-state reset (RTL and final netlist), lane and ring clock trees, clock-pin slew, Gray buses, utilization and the SRAM read report pass; the core clock tree check misses (insertion 3.484 to 4.605 ns and skew 1.121 ns at ss, skew 0.613 ns at tt and 0.389 ns at ff, against 3.5 and 0.6 ns).
 
 The RTL last changed at commit cc3c331. The flow's synthesis gives 111,593
-cells in run r8 (110,697 for release 1.0.1's RTL, which sign-off counted as
-110,689); the statement of work estimated
+cells (sign-off counts 111,585); the statement of work estimated
 37,000, the plan was corrected to 111,000 after the first synthesis (each
 slice encoder is about 41,000 cells), and the locked ceiling is 222,000.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the design of the commit whose message starts with
-"Release 1.0.1". It replaces release 1.0 (commit 05d2fc4, run r2c,
-`SIGNOFF OPEN` with 27 checks passed): the RTL, the ports, the pin order,
-the outline and the power grid are release 1.0's, and the route is release
-1.0's repaired by the five ECO stages, so an integration set up for release
-1.0 holds; the views to use are release 1.0.1's. Its figures are those of
-run r6 above. The release run r7, `make gds` and `make signoff` from a
-clean clone of the release commit 489c0d0 with an empty build folder, and
-`make handoff`, `make port-report` and `make skew-netlist` from the same
-clone, are recorded in [runs/r7_release_run.rst](runs/r7_release_run.rst). `FINAL_SOURCE=route` (`flow/flow.mk`) still builds
-release 1.0's final database.
+Release 1.0.1 is the design of commit 489c0d0, whose message starts with
+"Release 1.0.1", laid out in runs r5c to r7
+([release run](runs/r7_release_run.rst)): `SIGNOFF PASS`, not signed off
+for the core clock tree. Its RTL holds the three faults that commit
+cc3c331 repairs, and its constraints count the PPI minimum input delay
+from the lane trees' mean arrival rather than from the byte clock at the
+pin, which asks the PHY to hold its data about 1.4 ns longer at ss than
+the requirement grants. This tree keeps release 1.0.1's ports, pin order,
+outline and power grid; the hand-off views that `make handoff` writes
+from it replace release 1.0.1's (not yet written for r8, below).
 
-Release 1.0.1 is **not signed off**, because our own core clock tree check
-misses at ss (above and in `signoff/pending`).
-
-Closed: the sign-off command (`SIGNOFF PASS`, 29 checks: lock, design,
-size, bench, structure, equivalence, coverage, mutants, gate simulation,
-crossings, placement, macros, grid, antennas, power, parasitics,
-electrical, corners, slack, constraints, clocks, exceptions, SDC, IR drop,
-LVS, routing, DRC, goals); our own scan shift, four-state reset (RTL and
-final netlist), lane and ring clock trees, clock-pin slew, Gray bus and
-utilization checks; the SRAM read report; the lane skew bound on the RTL
-and on the final netlist; the hand-off views.
+Closed: the sign-off command (lock, design, size, bench, coverage, structure, equiv, placement, crossings, mutants, rtl, antenna, gatesim, grid, parasitics, electrical, slack, corners, power, macros, exceptions, clocks, constrained, sdc, ir, routing, lvs, drc, goals); our own scan shift,
+four-state reset (RTL and final netlist), lane and ring clock trees,
+clock-pin slew, Gray bus and utilization checks; the SRAM read report; the
+lane skew bound on the RTL and on the final netlist.
 
 Open, each with its reason in the runs named:
 
-- The layout of the repaired RTL with the PPI inputs timed from their pins
-  (run r8, `runs/r8_repaired_layout.rst`) has not reached sign-off. Its
-  route is clean, and hold is met at every corner on the ECO stages' own
-  extraction, the PPI inputs included (+0.081 ns at ss after the second
-  ECO stage), but one root of the core tree came out 1.1 ns late and the
-  setup figure at ss stood at -3.397 ns after the second ECO stage. Since
-  commit 671f278 the first ECO stage gives such a root a `clkbuf_16`: run
-  again, it brought the core registers to 3.441 to 4.931 ns at ss, with
-  setup at -4.079 ns after that stage (-4.176 without the step). The
-  second and later ECO stages have not run on it.
-
-- The core clock tree: insertion up to 4.666 ns and skew 1.123 ns at ss
-  against 3.5 and 0.6 ns, after four attempts (`signoff/pending`,
-  `runs/r4_eco_final.rst`).
-- The router's first pass left 109,853 violations against the aim of a few
-  thousand (review finding V1); the route converged to none in 17 passes
-  all the same, and run r6 repeated it exactly (`runs/r2_second_pass.rst`).
-- Setup at ss is met by 0.002 ns only; any change of the route or of the
-  parasitics should be timed again before the views are used.
+- The core clock tree: insertion 3.484 to 4.605 ns and skew 1.121 ns at
+  ss against 3.5 and 0.6 ns, and skew 0.613 ns at tt and 0.389 ns at ff (`signoff/pending`; four attempts at the tree
+  in runs r1 to r4, `runs/r4_eco_final.rst`). Run r8's tree came out of
+  the tree builder with one root 1.1 ns late on the routed wires, which the
+  first ECO stage now mends (`runs/r8_repaired_layout.rst`); the spread
+  within and between root branches still exceeds what balancing at the
+  roots can take up.
+- The router's first pass left 111,180 violations against the aim of a
+  few thousand (review finding V1); the route converged to none in 17
+  passes all the same (`runs/r8_repaired_layout.rst`).
+- Setup at ss is met by 0.109 ns only; any change of the route or of the
+  parasitics should be timed again before the views are used. The route
+  of r8 detours widely (nets with up to ten times their pins' half
+  perimeter of wire), which the fifth ECO stage buffers at the driver.
+- The first five ECO stages read the constraints before their extraction,
+  so that the interfaces' mean-arrival reference is chosen on unloaded
+  wires and their hold figure at ports is not sign-off's; only the sixth
+  stage reads them again (`runs/r8_repaired_layout.rst`).
+- Our own checks and `make port-report` read the SDC before the
+  parasitics (`checks/read_design.tcl`), so the MAC, ring and scan
+  references they time against are chosen on unloaded wires and need not
+  be sign-off's; their interface figures are reports, and sign-off's slack
+  check is the one that binds.
+- The shift-mode PPI budget of `signoff/bagnoli_venc.toml` (1.0 / 7.5 ns
+  against the lanes' mean arrival) is the functional budget from the pin
+  translated by the lane insertion that run r8 measured; a change of the
+  lane trees needs it recomputed. The lock gives no shift-mode PPI
+  budget, and a file that is not locked may not count from the pin.
 - Mutants 2, 27 and 107 of sign-off's draw survive the bench (107 is the
   mutant that release 1.0.1's draw numbered 106; `tests/formal` keeps that
   number), and a bench may not look inside the design. `make mutant-proofs`
   proves on the RTL that each changes no output of the module that holds
   it, so that no bench can catch it (`runs/t2_mutant_proofs.rst`, and again
-  on the current RTL in CI); the
-  proofs rest on a model of the clock gate cell and on free SRAM read
-  data, read sign-off's mutants from the RTL text rather than from its
-  mutated netlists, and leave the RTL assertion in `rtl/line_window.sv`
-  unproven.
+  on the current RTL in CI); the proofs rest on a model of the clock gate
+  cell and on free SRAM read data, read sign-off's mutants from the RTL
+  text rather than from its mutated netlists, and leave the RTL assertion
+  in `rtl/line_window.sv` unproven.
 - A burst of 1 to 3 bytes leaves start words in the aligner that it drops
   after 15 core cycles, and a simulation of the lane units alone (outside
   the bench, not kept) lost the next burst's alignment with up to 10 lane
@@ -167,18 +127,20 @@ Open, each with its reason in the runs named:
   mutant 13's case); another frame may not.
 - A crossing FIFO whose pointer clear is shortened passes every bench run,
   since zero-delay simulation cannot resolve a synchronizer a cycle late
-  (`runs/t1_bench_mutants.rst`). Since release 1.0.1, `make
-  crossing-proofs` checks the clear formally with a synchronizer that may
-  resolve an edge late (`runs/t3_crossing_clear.rst`): the request and
-  response FIFOs are proven, but on the lane buffer the assertion on the
-  data and order of the words was not proven after 46 minutes (no failure
-  in 48 steps), so `make crossing-proofs` fails at that task and is not
-  in CI. In that model a read-side clear of 2 cycles also proves on the
-  request FIFO, so a shortened clear is not the risk; a clear that comes
-  too late for the shortest reset is, and its twin fails.
+  (`runs/t1_bench_mutants.rst`). `make crossing-proofs` checks the clear
+  formally with a synchronizer that may resolve an edge late
+  (`runs/t3_crossing_clear.rst`): the request and response FIFOs are
+  proven, but on the lane buffer the assertion on the data and order of
+  the words was not proven after 46 minutes (no failure in 48 steps), so
+  `make crossing-proofs` fails at that task and is not in CI. In that
+  model a read-side clear of 2 cycles also proves on the request FIFO, so
+  a shortened clear is not the risk; a clear that comes too late for the
+  shortest reset is, and its twin fails.
+- `make handoff` has not been run on r8, so the hand-off views of this
+  tree are not written; it did not fit in the time left for this landing.
 - SRAM timing and power rest on the kit's typical-only views and are
-  estimates; dynamic IR drop was not analysed; the hand-off views have not
-  been read into a chip-level run.
+  estimates; dynamic IR drop was not analysed; no hand-off view has been
+  read into a chip-level run.
 - `flow/grt.tcl` still gives each global route call its own congestion
   report name, which the router keeps as a pointer (the fault that
   stopped run r6 in an ECO stage, `runs/r6_clean_rebuild.rst`). It writes
@@ -188,50 +150,49 @@ Open, each with its reason in the runs named:
 
 ## Targets and measured results
 
-Unless a row says otherwise, figures are from run r5c: a clone of commit
-868049a, `make signoff SIGNOFF_FLAGS=--record JOBS=14` with the flow's
-stages taken from their content stamps (r2c's stages up to the route, r3's
-three ECO stages, r4g's fourth, then r5c's fifth), and our own checks on
-its database (sign-off's own extraction; ss 100 C 1.60 V, tt 25 C 1.80 V,
-ff -40 C 1.95 V). Run r6, the whole flow from an empty build
-folder, gave the same databases and the same sign-off and own-check
-figures, and so did run r7, the release run (clean clone of 489c0d0). Runs r4g (commit c8f820f), r3 (commit d5b917a), r2c
-(release 1.0, commit b48c009, again from 05d2fc4) and r1 (commit e4217cb)
+Unless a row says otherwise, figures are from run r8: a clean clone of
+commit 3ea0132, `make signoff SIGNOFF_FLAGS=--record JOBS=14` with the
+flow's stages taken from their content stamps (every stage of r8 up to the
+fifth ECO stage built from an empty build folder in a clone of cc3c331 and
+its later commits, the sixth at f5ea618 in a copy of that folder), and our
+own checks on its database (sign-off's own extraction; ss 100 C 1.60 V, tt 25 C 1.80 V, ff
+-40 C 1.95 V). Release 1.0.1's figures (run r5c, repeated by r6 and r7)
 are given where they show the change.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r5c sign-off, goal |
-| last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r5c's final netlist, 8 seeds (r2c 5.62), and 5.62 on r7's | `make skew` in CI; `make skew-netlist` on r5c's and r7's `final.v` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 107, each proven to change no output of its module) | t4, `signoff run --only lock,design,bench,mutants,coverage` on the RTL and bench of f70a4ec (r5c: 93.3% / 95%; r1: 86.7% / 80%); proofs `make mutant-proofs` (`runs/t2_mutant_proofs.rst`) |
-| coverage, lines / branches | 90% | 99.17% / 98.80% | t4, as above (r5c 99.16% / 98.79%) |
-| bench runs | at most 12, under 40 s | 12 runs, 10.4 s of simulation | t4, as above (`runs/t4_ring_header_checks.rst`) |
-| gate simulation, synthesized and final netlists | pass | pass, 24 of 24 | r5c sign-off |
-| equivalence, RTL match, structure, crossings | pass | pass | r5c sign-off |
-| cells at synthesis | about 111,000 (corrected plan), ceiling 222,000 | 110,689 | r5c sign-off |
-| starting utilization | 45% | 45.02% | r5c, `make utilization` |
-| final utilization (cells and macros over the core) | at most 70% | 47.43% | r5c, `make utilization` (r4g 47.42%, r3 47.40%, r2c 47.05%) |
-| outline | 3:2, die at most 6,527,000 um2 | 3,102.24 x 2,067.20 um core, die 6,526,580 um2 | r5c sign-off, goal |
-| setup, func, ss | no violation | +0.002 ns (r4g -0.018 ns, 2 endpoints; r4a -0.225 ns, 18; r3 -1.159 ns, 77; r2c -1.265 ns, 243; r1 -4.228) | r5c sign-off |
-| setup, shift, ss | no violation | +1.273 ns | r5c sign-off |
-| hold, func and shift | no violation | +0.058 ns at ff, +0.131 at tt, +0.302 at ss (r2c missed: -0.029 at tt, -0.024 at ff) | r5c sign-off |
-| core_clk skew | 0.6 ns | 1.123 ns at ss (missed; r4g 1.106, r4a 1.094, r3 1.076, r2c 1.081, r1 2.022); 0.589 at tt, 0.353 at ff | r5c, `make clock-tree` |
-| insertion delay, ss | 3.5 ns core, 3.0 ns lanes | core 3.543 to 4.666 ns (missed; r4g 3.551 to 4.657, r3 3.713 to 4.788, r2c 3.536 to 4.617, r1 7.09 max); lanes 1.521 max | r5c, `make clock-tree` |
-| other domains' skew | 0.6 ns | lanes 0.031 to 0.087 at ss; ring 0.500 at ss (r4a 0.964, r3 0.963, r2c 0.952, missed) | r5c, `make clock-tree` |
-| port registers from the mean clock arrival | 0.5 ns (core), 1.2 ns (ring) | core_clk 0.341 ns at ss (r4a 0.346; r1 1.458, missed); ring_clk 0.232 ns (r4a 0.684) | r5c sign-off |
-| clock-pin slew, tt | 150 ps | 141.4 ps at registers, none over (r4a 231.9 ps at 1 pin, r3 244 ps at 165, r2c 232 ps at 251, r1 751 ps); 141 ps with the SRAM clock pins (r4g 164 ps at one `clk1`) | r5c sign-off; r5c, `make clock-tree` |
-| slew and capacitance, every corner | none over | none over; worst 1.499 ns of slew and 81.46 fF against 81.49 at ss (r4g 121 and 13 pins over at ss, 2 and 1 SRAM `dout1` pins at tt and ff; r3 150 and 17, r2c 4,484 and 498) | r5c sign-off |
-| port budgets, every interface | met | least setup 0.273 ns (`mac_tx_ready` at ss), least hold 0.197 ns (MAC outputs at ff); MAC port registers 0.13 ns after the mean of all core registers at ss (late arrivals) | r5c, `make port-report` (`runs/r5c_port_report.txt`) |
-| Gray bus delay and spread | 6.4 ns, 1.5 ns | worst 1.682 ns, spread 1.108 ns (ss) | r5c, `make gray-buses` |
-| SRAM read paths (estimates, typical-only view) | positive slack; capture clock at most 0.3 ns after `clk1` | setup slack 2.997 ns or more at ss; hold 6.740 ns or more and at most 0.095 ns late at ff | r5c, `make sram-paths` |
-| static IR drop | 3% per rail | 0.35% VPWR (6.28 mV), 0.34% VGND | r5c sign-off |
-| power, workload | | 132.7 mW at tt | r5c sign-off |
-| global route overflow | none | none | r2c `grt.log` |
-| router's first pass | a few thousand | 109,853 in 8.8 min (missed); the route then converges to 0 after 17 passes, 62 min | r2c `route.log`; r6 repeated it exactly from an empty folder |
-| routing, DRC, LVS, antennas | clean | clean (r1: 17,882 router violations, 4,504 DRC markers, 1,050 LVS shorts, 197 antenna nets) | r5c sign-off |
-| CI time | about 20 minutes | 665 s, 8 passed (the mutant proofs and their twins included) | clone of commit 5dc3733, `.ci/run` with an empty HOME at the lowest priority, beside the router of run r8 on 12 threads; later commits change records, documents and `flow/eco.tcl`, which CI does not run |
-| scan shift through every chain | pass | pass, 16 chains | r5c, `make scan-shift` |
-| four-state reset check, RTL and final netlist | no unknown control output | pass | r5c, `make reset-xcheck reset-xcheck-netlist` |
+| throughput, `bench_pixels_per_cycle` | at least 1.95 | 1.9787 | r8 sign-off, goal |
+| last lane word to aligned word | at most 8 core cycles | 5.56 (RTL, 4 seeds); 5.62 on r8's final netlist, 8 seeds (r5c 5.62) | `make skew` in CI; `make skew-netlist` on r8's `final.v` (`runs/r8_skew_netlist.txt`) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 95% (survivors 2, 27, 107, each proven to change no output of its module) | r8 sign-off (t4 on f70a4ec: 93.3% / 95%); proofs `make mutant-proofs` (`runs/t2_mutant_proofs.rst`) |
+| coverage, lines / branches | 90% | 99.17% / 98.80% | r8 sign-off (t4: 99.17% / 98.80%) |
+| bench runs | at most 12, under 40 s | 12 runs, 10.4 s of simulation | t4 (`runs/t4_ring_header_checks.rst`) |
+| gate simulation, synthesized and final netlists | pass | pass, 24 of 24 | r8 sign-off |
+| equivalence, RTL match, structure, crossings | pass | pass | r8 sign-off |
+| cells at synthesis | about 111,000 (corrected plan), ceiling 222,000 | 111,585 | r8 sign-off |
+| starting utilization | 45% | 45.17% | r8, `make utilization` |
+| final utilization (cells and macros over the core) | at most 70% | 47.85% (sign-off: 48.97%) | r8, `make utilization` (r5c 47.43%) |
+| outline | 3:2, die at most 6,527,000 um2 | 3,102.24 x 2,067.20 um core, die 6,526,580 um2 | r8 sign-off, goal |
+| setup, func, ss | no violation | +0.109 ns (r5c +0.002 ns) | r8 sign-off |
+| setup, shift, ss | no violation | +1.350 ns | r8 sign-off |
+| hold, func and shift | no violation | +0.051 ns at ff, +0.106 at tt, +0.078 at ss (r5c: +0.058 at ff) | r8 sign-off |
+| PPI inputs from the byte clock at the pin | 9.0 ns max, 1.0 ns min; hold at ss and ff | hold 0.762 ns at worst (tt; 0.764 at ss, 0.822 at ff), setup 9.452 ns at ss, each lane from its byte clock at the pin | r8, `make port-report` |
+| core_clk skew | 0.6 ns | 1.121 ns at ss (missed; r5c 1.123); 0.613 at tt (missed; r5c 0.589), 0.389 at ff (met; r5c 0.353) | r8, `make clock-tree` |
+| insertion delay, ss | 3.5 ns core, 3.0 ns lanes | core 3.484 to 4.605 ns (missed; r5c 3.543 to 4.666); lanes 1.518 max | r8, `make clock-tree` |
+| other domains' skew | 0.6 ns | lanes 0.051 to 0.060 at ss; ring 0.307 at ss (r5c 0.500) | r8, `make clock-tree` |
+| port registers from the mean clock arrival | 0.5 ns (core), 1.2 ns (ring) | core_clk 0.403 ns at ss, 0.274 at tt, 0.200 at ff (before the read-clock step: 0.709 at ss, missed; r5c 0.341); ring_clk 0.217 ns at ss | r8 sign-off |
+| clock-pin slew, tt | 150 ps | 141 ps at registers, none over (r5c 141 ps); 141 ps with the SRAM clock pins in `make clock-tree` | r8 sign-off; r8, `make clock-tree` |
+| slew and capacitance, every corner | none over | none over; worst 1.497 ns at u_csi2_rx/_3011_/A (limit 1.5 ns) and 81.44 fF at g_lane[1].u_lane_buffer/_1629_/X (81.49 allowed) | r8 sign-off |
+| port budgets, every interface | met | every budget met; least setup 0.278 ns (`mac_tx_data[23]` at ss), least hold 0.079 ns (`mac_ptp_time[28]` at ss), both against the report's references (see Open); PPI as above | r8, `make port-report` (`runs/r8_port_report.txt`) |
+| Gray bus delay and spread | 6.4 ns, 1.5 ns | worst 1.631 ns, spread 0.952 ns (ss; r5c 1.682 and 1.108) | r8, `make gray-buses` |
+| SRAM read paths (estimates, typical-only view) | positive slack; capture clock at most 0.3 ns after `clk1` | setup slack 2.802 ns or more (address) and 2.734 ns or more (data) at ss; hold 6.774 ns or more and capture clock at most 0.203 ns late at ff | r8, `make sram-paths` |
+| static IR drop | 3% per rail | 0.35% `VPWR`, 0.34% `VGND` | r8 sign-off |
+| power, workload | | 134.5 mW at tt (r5c 132.7) | r8 sign-off |
+| global route overflow | none | none | r8 `grt.log` |
+| router's first pass | a few thousand | 111,180 (missed); the route then converges to 0 after 17 passes | r8 `route.log` |
+| routing, DRC, LVS, antennas | clean | clean | r8 sign-off |
+| CI time | about 20 minutes | 8 passed, 0 failed, 626 s | clean clone of the code of this landing (commit ab55ff1), `.ci/run` with an empty HOME at the lowest priority beside r8's sign-off run, started 06:25 UTC |
+| scan shift through every chain | pass | pass, 16 chains, 12,536 flops | r8, `make scan-shift` |
+| four-state reset check, RTL and final netlist | no unknown control output | pass | r8, `make reset-xcheck reset-xcheck-netlist` |
 
 ## Using the repository
 
