@@ -16,9 +16,11 @@ leaf and port-buffer changes, a buffer at the core trunk's end, clock
 buffers on the SRAM read clocks, buffers on the nets over their limits,
 and buffers at input ports with hold repaired against the interface
 references that sign-off takes). The pins, the outline and the grid are
-those of release 1.0. Run r8 passes the sign-off command (``SIGNOFF PASS``, 29 checks, at commit 3ea0132), while our own core clock tree
-check still misses at ss (below). Every table of measured figures names
-its run; where a figure of an earlier run is given beside it, it says so.
+those of release 1.0. Run r8 passes the sign-off command
+(``SIGNOFF PASS``, 29 checks, at commit 3ea0132), while our own core
+clock tree check still misses at ss and tt (below). Every table of
+measured figures names its run; where a figure of an earlier run is given
+beside it, it says so.
 
 Release 1.0.1 (commit 489c0d0, runs r5c to r7) is the previous released
 version. Its RTL has the ring node and packet builder faults that commit
@@ -435,9 +437,9 @@ not the effect of the clock trees' delays, which the crossing constraints and
 
 The block is not signed off. The sign-off command passes on r8, but our own
 core clock tree check misses its insertion and skew limits at ss, and its
-skew limit at tt and ff, after four attempts at the tree in earlier runs
-(signoff/pending). Nothing has been checked against a slow or fast view of the
-macros in use, since the kit has none, and dynamic IR drop has not been
+skew limit at tt, and meets skew at ff (signoff/pending). Nothing has
+been checked against a slow or fast view of the macros in use, since the
+kit has none, and dynamic IR drop has not been
 analysed. ``make handoff`` has not been run on r8, so the hand-off views
 of this tree are not written yet; those of release 1.0.1 (run r7) are of
 the earlier RTL and PPI constraints.

@@ -51,7 +51,7 @@ and tt (`signoff/pending`, below).
   1.497 ns at u_csi2_rx/_3011_/A (limit 1.5 ns) and 81.44 fF at g_lane[1].u_lane_buffer/_1629_/X (81.49 allowed) at ss).
 - Routing, antennas, DRC and LVS are clean; the static drop is 0.35% on
   `VPWR` and 0.34% on `VGND`.
-- Our own checks on the same database: scan shift, four-state reset (RTL and final netlist), lane and ring clock trees, clock-pin slew, Gray buses, utilization and the SRAM read report pass; the core clock tree check misses (insertion 3.484 to 4.605 ns and skew 1.121 ns at ss, skew 0.613 ns at tt and 0.389 ns at ff, against 3.5 and 0.6 ns).
+- Our own checks on the same database: scan shift, four-state reset (RTL and final netlist), lane and ring clock trees, clock-pin slew, Gray buses, utilization and the SRAM read report pass; the core clock tree check misses its insertion and skew limits at ss (3.484 to 4.605 ns and 1.121 ns, against 3.5 and 0.6 ns) and its skew limit at tt (0.613 ns), and meets skew at ff (0.389 ns).
 
 The RTL last changed at commit cc3c331. The flow's synthesis gives 111,593
 cells (sign-off counts 111,585); the statement of work estimated
@@ -79,7 +79,8 @@ lane skew bound on the RTL and on the final netlist.
 Open, each with its reason in the runs named:
 
 - The core clock tree: insertion 3.484 to 4.605 ns and skew 1.121 ns at
-  ss against 3.5 and 0.6 ns, and skew 0.613 ns at tt and 0.389 ns at ff (`signoff/pending`; four attempts at the tree
+  ss against 3.5 and 0.6 ns, and skew 0.613 ns at tt; skew is met at ff
+  (0.389 ns) (`signoff/pending`; four attempts at the tree
   in runs r1 to r4, `runs/r4_eco_final.rst`). Run r8's tree came out of
   the tree builder with one root 1.1 ns late on the routed wires, which the
   first ECO stage now mends (`runs/r8_repaired_layout.rst`); the spread
